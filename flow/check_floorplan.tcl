@@ -1,0 +1,277 @@
+# Holds a placed stage and the flow's settings to the floorplan and scan targets. Every miss is
+# printed, and the script exits 1 if there is any.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set misses 0
+
+proc miss {text} {
+    global misses
+    puts "MISS: $text"
+    incr misses
+}
+
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# The notch is the northeast quarter of the die's bounding box.
+set die [$block getDieArea]
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+set notch [list [expr {$die_width / 2}] [expr {$die_height / 2}] $die_width $die_height]
+
+proc in_notch {x0 y0 x1 y1} {
+    global notch
+    lassign $notch nx0 ny0 nx1 ny1
+    expr {$x0 < $nx1 && $x1 > $nx0 && $y0 < $ny1 && $y1 > $ny0 && ($x1 - $x0) * ($y1 - $y0) > 0 && $x1 > $nx0 + 0.001 && $y1 > $ny0 + 0.001}
+}
+
+proc box_in_notch {box} {
+    in_notch [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+# SETTINGS
+if {$::env(MIN_ROUTING_LAYER) ne "M2" || $::env(MAX_ROUTING_LAYER) ne "M7"} {
+    miss "signal layers are $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not M2 to M7"
+}
+if {[llength $::env(CORE_AREA)] != 12} {
+    miss "the core is no L: $::env(CORE_AREA)"
+}
+
+# NOTHING IN THE NOTCH
+foreach row [$block getRows] {
+    if {[box_in_notch [$row getBBox]]} { miss "row [$row getName] enters the notch" }
+}
+foreach inst [$block getInsts] {
+    if {[box_in_notch [$inst getBBox]]} { miss "[$inst getName] stands in the notch" }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[box_in_notch $wire]} {
+                miss "[$net getName] has a wire on [[$wire getTechLayer] getName] in the notch"
+                break
+            }
+        }
+    }
+}
+
+# UTILIZATION OVER THE L
+# Cells, taps and macros over the core's area, as sign-off counts it.
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+lassign $::env(CORE_AREA) x0 y0 x1 y1 x2 y2 x3 y3 x4 y4 x5 y5
+set core_area [expr {$core_area - ($x2 - $x3) * ($y4 - $y3)}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+puts [format "utilization %.1f%% of an L core of %.0f um2" $utilization $core_area]
+if {$utilization < 48.0 || $utilization > 58.0} {
+    miss [format "utilization %.1f%% is not near 52%%" $utilization]
+}
+
+# MACROS
+# Pins on the west edge at R0 and the east edge at MY (M4 runs along x), so only those two
+# orientations face a side; the pin side must keep a channel to the core's edge.
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    set box [$inst getBBox]
+    if {$orient ni {R0 MY}} { miss "$name stands at $orient" }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { miss "$name is not fixed" }
+    set pin_x [expr {$orient eq "MY" ? [um [$box xMax]] : [um [$box xMin]]}]
+    if {$pin_x - $core_left < 5.0 || $core_right - $pin_x < 5.0} {
+        miss "$name faces its pins to the core's edge"
+    }
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock] || [[$other getMaster] getType] eq "CORE_WELLTAP"} continue
+        set obox [$other getBBox]
+        if {[$obox xMin] < [$box xMax] && [$obox xMax] > [$box xMin] && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} {
+            miss "[$other getName] overlaps $name"
+            break
+        }
+    }
+}
+
+# KEEP-OUTS
+# No cell within the rows' halo around a macro.
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set mbox [$macro getBBox]
+        if {[um [$box xMin]] < [um [$mbox xMax]] + $halo_x - 0.001 && [um [$box xMax]] > [um [$mbox xMin]] - $halo_x + 0.001 &&
+            [um [$box yMin]] < [um [$mbox yMax]] + $halo_y - 0.001 && [um [$box yMax]] > [um [$mbox yMin]] - $halo_y + 0.001} {
+            miss "[$inst getName] stands in the keep-out of [$macro getName]"
+        }
+    }
+}
+
+# PIN SIDES
+# West: return lanes. Notch, west-facing: descriptor. Notch, south-facing: bitmap. South: the rest.
+lassign $notch notch_x notch_y
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set x1 [um [$box xMax]]
+    set y1 [um [$box yMax]]
+    if {$x0 < 0.01} {
+        set side west
+    } elseif {abs($x1 - $notch_x) < 0.1 && $y0 >= $notch_y} {
+        set side notch_west
+    } elseif {abs($y1 - $notch_y) < 0.1 && $x0 >= $notch_x} {
+        set side notch_south
+    } elseif {$y0 < 0.01} {
+        set side south
+    } else {
+        set side elsewhere
+    }
+    switch -glob $name {
+        return*     { set wanted west }
+        descriptor* { set wanted notch_west }
+        bitmap*     { set wanted notch_south }
+        default     { set wanted south }
+    }
+    if {$side ne $wanted} { miss "pin $name lies $side, not $wanted" }
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            set layer [[$shape getTechLayer] getName]
+            if {$layer ni {M2 M3 M4 M5 M6 M7}} { miss "pin $name is on $layer" }
+        }
+    }
+}
+
+# SIGNAL WIRES
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getSWires]]} { miss "signal net [$net getName] has special wires" }
+}
+
+# SCAN CHAINS
+# Each chain runs from scan_in[k] through SI and QN to scan_out[k], holds at most the set number
+# of flops of one clock, and does not end on the first stage of a reset synchronizer.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc clock_of {inst} {
+    set iterm [$inst findITerm CLK]
+    while 1 {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$cell findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set iterm [$cell findITerm A]
+        } else {
+            return [$cell getName]
+        }
+    }
+}
+
+proc fed_by_port {inst pin ports} {
+    set net [[$inst findITerm $pin] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [expr {[$bterm getName] in $ports}] }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# What a net reaches past the buffers and inverter pairs that repair put on it: the flops whose
+# scan input it feeds, or with ports set, the ports.
+proc reached {net {ports 0}} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$ports} {
+            foreach bterm [$net getBTerms] { lappend found [$bterm getName] }
+        }
+        foreach iterm [$net getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set inst [$iterm getInst]
+            if {$pin eq "SI"} {
+                if {!$ports} { lappend found $inst }
+            } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} { lappend nets $out }
+            }
+        }
+    }
+    return $found
+}
+
+set on_chain [dict create]
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set clocks {}
+    set last ""
+    while {$net ne "NULL"} {
+        set next [reached $net]
+        if {[llength $next] > 1} { miss "scan chain $chain forks after [expr {$last eq "" ? "scan_in" : [$last getName]}]" }
+        if {![llength $next]} break
+        set next [lindex $next 0]
+        if {[dict exists $on_chain [$next getName]]} { miss "[$next getName] is on two chains"; break }
+        dict set on_chain [$next getName] $chain
+        incr length
+        lappend clocks [clock_of $next]
+        set last $next
+        set net [[$next findITerm QN] getNet]
+    }
+    set ends [expr {$last ne "" && $net ne "NULL" && "scan_out\[$chain\]" in [reached $net 1]}]
+    set clocks [lsort -unique $clocks]
+    puts "scan chain $chain: $length flops on $clocks"
+    if {!$ends} { miss "scan chain $chain does not reach scan_out\[$chain\]" }
+    if {$length == 0 || $length > $::env(SCAN_CHAIN_LENGTH)} { miss "scan chain $chain holds $length flops" }
+    if {[llength $clocks] != 1 || [lindex $clocks 0] ni {clk axi_clk}} { miss "scan chain $chain mixes clocks: $clocks" }
+    if {$last ne "" && [fed_by_port $last D {rst_n axi_rst_n}]} {
+        miss "scan chain $chain ends on the synchronizer stage [$last getName]"
+    }
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && ![dict exists $on_chain [$inst getName]]} {
+        miss "[$inst getName] is on no chain"
+    } elseif {[regexp {^(DFF|DH|DL)} $master]} {
+        miss "[$inst getName] ($master) has no scan twin"
+    }
+}
+
+# SCAN ENABLE TREE
+set enable [[$block findBTerm scan_enable] getNet]
+set loads [expr {[llength [$enable getITerms]]}]
+if {$loads > 32} { miss "scan_enable drives $loads pins without a buffer tree" }
+
+puts "floorplan and scan check of $stage: $misses misses"
+exit [expr {$misses ? 1 : 0}]
