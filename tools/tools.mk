@@ -1,0 +1,164 @@
+# Synthesis runs on gatesyn, and the layout flow (OpenROAD-flow-scripts) on laypnr.
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(TOOLS_DIR)))
+FLOW_HOME ?= /opt/orfs/flow
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+THREADS ?= 8
+FILTER_PIPES ?= 4
+
+FLOW_WORK ?= $(PROJECT_DIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pte/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/pte/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/pte/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+VIEWS = $(PROJECT_DIR)/build/views
+RTL_FILES ?= $(shell python3 $(TOOLS_DIR)/rtl_files.py $(PROJECT_DIR)/design.json)
+
+# The flow takes the netlist as made here; -o keeps its own synthesis from running. laypnr's own
+# settings enter by the hooks that the design's configuration leaves free, and by the tree
+# builder's arguments: its skew bound keeps port registers near the mean arrival, and its slew
+# aim the clock pins under sign-off's limit.
+LAYPNR_SETTINGS = PRE_GLOBAL_PLACE_TCL=$(TOOLS_DIR)/laypnr_place.tcl PRE_RESIZE_TCL=$(TOOLS_DIR)/laypnr_place.tcl \
+	PRE_DETAIL_PLACE_TCL=$(TOOLS_DIR)/laypnr_place.tcl \
+	CTS_ARGS="-repair_clock_nets -max_skew 40 -max_slew 60"
+FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) $(LAYPNR_SETTINGS) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# SYNTHESIS
+$(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(PROJECT_DIR)/constraints/func.sdc $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
+	SDC_FILE=$(PROJECT_DIR)/constraints/func.sdc FILTER_PIPES=$(FILTER_PIPES) NUM_CORES=$(THREADS) \
+	$(GATESYN) --run-record $(FLOW_REPORTS)/synth.run.json $(TOOLS_DIR)/synth.tcl $(RTL_FILES) \
+		> $(FLOW_LOGS)/1_2_synth.log 2>&1
+	cp $(PROJECT_DIR)/constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	python3 $(TOOLS_DIR)/unit_counts.py $@ > $(FLOW_REPORTS)/synth_units.txt
+
+.PHONY: synth
+synth: $(FLOW_RESULTS)/1_2_yosys.v
+
+# RESTARTS
+# The flow's stages follow their databases but not the design's settings and hooks. A change to
+# these removes the stage that reads them, and the flow then redoes that stage and every later
+# one. A new netlist starts again from the floorplan.
+FLOORPLAN_SETTINGS = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/pins.tcl $(PROJECT_DIR)/flow/macros.tcl \
+	$(PROJECT_DIR)/flow/pdn.tcl $(PROJECT_DIR)/flow/scan_swap.tcl $(PROJECT_DIR)/constraints/func.sdc
+PLACE_SETTINGS = $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/flow/place_repair.tcl $(TOOLS_DIR)/laypnr_place.tcl
+CTS_SETTINGS = $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/cts_repair.tcl
+FINISH_SETTINGS = $(PROJECT_DIR)/flow/final_report.tcl
+STAMPS = $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place $(FLOW_STAMPS)/cts $(FLOW_STAMPS)/finish
+
+$(FLOW_STAMPS)/floorplan: $(FLOORPLAN_SETTINGS) $(FLOW_RESULTS)/1_2_yosys.v
+	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
+	$(FLOW) clean_floorplan
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+$(FLOW_STAMPS)/place: $(PLACE_SETTINGS)
+	$(FLOW) clean_place
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+$(FLOW_STAMPS)/cts: $(CTS_SETTINGS)
+	$(FLOW) clean_cts
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+$(FLOW_STAMPS)/finish: $(FINISH_SETTINGS)
+	$(FLOW) clean_finish
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+# LAYOUT
+# Each stage leaves a DEF beside its database, for tools that can't read the flow's .odb.
+.PHONY: floorplan place cts grt route finish flow-clean
+floorplan: synth $(STAMPS)
+	$(FLOW) floorplan
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk $(FLOW_RESULTS)/2_floorplan.def
+
+place: floorplan
+	$(FLOW) place
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/3_place.def
+
+cts: place
+	$(FLOW) cts
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk $(FLOW_RESULTS)/4_cts.def
+
+grt: cts
+	$(FLOW) grt
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk $(FLOW_RESULTS)/5_1_grt.def
+
+route: grt
+	$(FLOW) route
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk $(FLOW_RESULTS)/5_route.def
+
+# The final stage writes 6_final.def itself, and the GDS is merged from it with the cells' layouts.
+finish: route
+	$(FLOW) finish
+
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	echo 'read_db $<; write_def $@' > $(FLOW_WORK)/write_$*_def.tcl
+	$(LAYPNR) -exit $(FLOW_WORK)/write_$*_def.tcl > $(FLOW_LOGS)/$*_def.log 2>&1
+
+flow-clean:
+	rm -rf $(FLOW_WORK) $(VIEWS)
+
+# CHECKS OF A STAGE
+# STAGE names the database (3_place by default).
+.PHONY: place-timing check-floorplan
+place-timing:
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/placed_timing.tcl RUN_LOG_NAME_STEM=$(or $(STAGE),3_place)_timing
+
+check-floorplan:
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=$(or $(STAGE),3_place)_check_floorplan
+
+# PICTURES
+# laypnr draws nothing, so OpenROAD draws from the DEF.
+.PHONY: pictures
+pictures: $(PROJECT_DIR)/doc/layout.png
+
+$(PROJECT_DIR)/doc/layout.png: $(FLOW_RESULTS)/6_final.def $(PROJECT_DIR)/flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit $(PROJECT_DIR)/flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+
+# HAND-OFF VIEWS
+# Liberty is written one corner a session, since several loaded corners mix their clock-to-output
+# times, and from the constraints without the ports' driving cell, which every arc would count.
+.PHONY: views
+views: $(VIEWS)/pte.gds $(VIEWS)/pte.lef $(VIEWS)/pte.v $(VIEWS)/pte_func.sdc $(VIEWS)/pte_shift.sdc \
+	$(VIEWS)/pte_slow.lib $(VIEWS)/pte_fast.lib $(VIEWS)/pte_slow.spef $(VIEWS)/pte_fast.spef
+
+$(VIEWS)/pte.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS) && cp $< $@
+
+$(VIEWS)/pte.v: $(FLOW_RESULTS)/6_final.v
+	mkdir -p $(VIEWS) && cp $< $@
+
+$(VIEWS)/pte_%.sdc: $(PROJECT_DIR)/constraints/%.sdc
+	mkdir -p $(VIEWS) && cp $< $@
+
+$(VIEWS)/pte_timing.sdc: $(PROJECT_DIR)/constraints/func.sdc
+	mkdir -p $(VIEWS) && grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/pte.lef: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/views.tcl
+	mkdir -p $(VIEWS)
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=view_lef VIEW=lef VIEWS_DIR=$(VIEWS)
+
+$(VIEWS)/pte_%.lib $(VIEWS)/pte_%.spef: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/pte_timing.sdc $(PROJECT_DIR)/flow/views.tcl
+	mkdir -p $(VIEWS)
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=view_$* \
+		VIEW=timing VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/pte_timing.sdc
+
+# SIGN-OFF
+# The whole flow from a clean build, then every check. signoff-partial runs the quick checks on
+# the layout as it stands.
+.PHONY: signoff signoff-partial
+signoff:
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk flow-clean
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk finish views pictures
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pte.toml -j $(THREADS) --out build/signoff/pte-a0
+
+signoff-partial:
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pte.toml -j $(THREADS) \
+		--only slack,electrical,clocks,placement,routing --out build/signoff-partial
