@@ -93,5 +93,9 @@ set_output_delay {*}$axi_edge -min 0 $axi_outputs
 # Both resets are asynchronous at the port and only enter the first stage of their two-flop synchronizer,
 # so they are bounded to one core period and have no hold check.
 set reset_ports [get_ports {rst_n axi_rst_n}]
+# An arrival within the port budget gives the timer a start for the bound below, which
+# replaces the clocked check, so the first stages count as constrained.
+set_input_delay {*}$clk_edge -max [expr {0.50 * $clk_period}] $reset_ports
+set_input_delay {*}$clk_edge -min 0 $reset_ports
 set_max_delay $clk_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -1,0 +1,56 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+-include tools/checks.mk
+include tools/ci.mk
+-include model/model.mk
+
+CONFIG = signoff/pte.toml
+CI_OUT = build/ci
+
+.PHONY: all function early ci
+
+# Every result of the A0 layout, from the committed files.
+all: finish views pictures
+
+# BENCH, COVERAGE AND MUTANTS
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+
+# CONSTRAINTS AND TAPS ON THE PLACED DESIGN
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff-early
+
+# CI
+# The sign-off's function checks, the flow through placement with its own checks, equivalence of the
+# placed netlist, the early sign-off and the floorplan check. Each step is counted, and the run fails
+# if any step failed.
+CI_STEPS = ci-function ci-place ci-equivalence ci-early ci-floorplan
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); echo "PASS $$step"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL $$step"; tail -n 40 $(CI_OUT)/$$step.log; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: $(CI_STEPS)
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/signoff-function
+
+ci-place: place place-checks
+
+ci-equivalence: equivalence
+
+ci-early:
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(CI_OUT)/signoff-early
+
+ci-floorplan:
+	$(MAKE) -f tools/tools.mk check-floorplan
