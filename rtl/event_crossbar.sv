@@ -73,10 +73,12 @@ module event_crossbar #(
           if (source >= SOURCES) begin
             source = source - SOURCES;
           end
-          if (request[k][source]) begin
-            grant[k] = '0;
-            grant[k][source] = 1'b1;
-            next_source[k] = (source == SOURCES - 1) ? 3'd0 : 3'(source + 1);
+          for (int candidate = 0; candidate < SOURCES; candidate++) begin
+            if (candidate == source && request[k][candidate]) begin
+              grant[k] = '0;
+              grant[k][candidate] = 1'b1;
+              next_source[k] = (candidate == SOURCES - 1) ? 3'd0 : 3'(candidate + 1);
+            end
           end
         end
       end

@@ -88,7 +88,16 @@ module health_unit #(
     end
 
     assign head_valid[k] = write_pointer != read_pointer;
-    assign head_entry[k] = entry[read_pointer[2:0]];
+    // The entries are selected one by one, so that no read of an entry past the last is left
+    // undefined for synthesis.
+    always_comb begin
+      head_entry[k] = entry[0];
+      for (int slot = 1; slot < HEALTH_QUEUE_DEPTH; slot++) begin
+        if (read_pointer[2:0] == 3'(slot)) begin
+          head_entry[k] = entry[slot];
+        end
+      end
+    end
 
     a_no_overflow: assert property (@(posedge clk) disable iff (reset)
       !request_valid[k] || write_pointer[3] == read_pointer[3] || write_pointer[2:0] != read_pointer[2:0]);
@@ -105,10 +114,12 @@ module health_unit #(
       if (queue >= FILTER_PIPES) begin
         queue = queue - FILTER_PIPES;
       end
-      if (head_valid[queue]) begin
-        pop = '0;
-        pop[queue] = 1'b1;
-        next_queue = (queue == FILTER_PIPES - 1) ? 2'd0 : 2'(queue + 1);
+      for (int candidate = 0; candidate < FILTER_PIPES; candidate++) begin
+        if (candidate == queue && head_valid[candidate]) begin
+          pop = '0;
+          pop[candidate] = 1'b1;
+          next_queue = (candidate == FILTER_PIPES - 1) ? 2'd0 : 2'(candidate + 1);
+        end
       end
     end
   end
