@@ -25,16 +25,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.98, "target_ns": 0.98},
-    {"port": "axi_clk", "period_ns": 1.96, "target_ns": 1.96}
+    {
+      "port": "clk",
+      "period_ns": 0.98,
+      "target_ns": 0.98
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.96,
+      "target_ns": 1.96
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pte_tb",
-    "files": ["tb/pte_tb.sv"],
+    "files": [
+      "tb/pte_model.sv",
+      "tb/pte_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -55,9 +74,21 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/pte_model.sv",
-  "macros": ["fakeram7_256x34", "fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -67,6 +67,6 @@ module entropy_table (
   end
 
   // RULES
-  read_never_meets_write: assert property (@(posedge clk) !read_valid || read_ready);
+  read_never_meets_write: assert property (@(posedge clk) read_valid !== 1'b1 || read_ready);
 
 endmodule

@@ -157,9 +157,9 @@ module event_crossbar #(
     assign filter_event_valid[k] = write_pointer != read_pointer;
     assign {filter_event_loss[k], filter_event_path[k], filter_event_rtt[k]} = entry[read_pointer[1:0]];
 
-    a_no_overflow: assert property (@(posedge clk) disable iff (reset)
+    a_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !launch_valid[k] || (write_pointer - read_pointer) != 3'(QUEUE_DEPTH));
-    a_pop_valid: assert property (@(posedge clk) disable iff (reset) !filter_event_ready[k] || filter_event_valid[k]);
+    a_pop_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0) !filter_event_ready[k] || filter_event_valid[k]);
   end
 
   always_ff @(posedge clk) begin

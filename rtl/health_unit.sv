@@ -99,7 +99,7 @@ module health_unit #(
       end
     end
 
-    a_no_overflow: assert property (@(posedge clk) disable iff (reset)
+    a_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !request_valid[k] || write_pointer[3] == read_pointer[3] || write_pointer[2:0] != read_pointer[2:0]);
   end
 

@@ -224,8 +224,8 @@ module match_lane (
   end
 
   // RULES
-  reserved_bounded: assert property (@(posedge clk) disable iff (reset) reserved <= EVENT_PLACES);
-  event_queue_never_overflows: assert property (@(posedge clk) disable iff (reset) !good || !event_kept[4]);
-  queue_never_overflows: assert property (@(posedge clk) disable iff (reset) (write_pointer - retire_pointer) <= 5'd16);
+  reserved_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0) reserved <= EVENT_PLACES);
+  event_queue_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0) !good || !event_kept[4]);
+  queue_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0) (write_pointer - retire_pointer) <= 5'd16);
 
 endmodule

@@ -342,7 +342,7 @@ module path_filter #(
   assign window_read_data = window_read_path[3] ? window_word[63:32] : window_word[31:0];
 
   // ASSERTIONS
-  a_no_event_in_init: assert property (@(posedge clk) disable iff (reset) !init_active || (!event_valid && !window_read_valid));
-  a_credits: assert property (@(posedge clk) disable iff (reset) !health_request || health_credits != 3'd0 || health_credit_returned);
+  a_no_event_in_init: assert property (@(posedge clk) disable iff (reset !== 1'b0) !init_active || (!event_valid && !window_read_valid));
+  a_credits: assert property (@(posedge clk) disable iff (reset !== 1'b0) !health_request || health_credits != 3'd0 || health_credit_returned);
 
 endmodule

@@ -189,7 +189,7 @@ module probe_generator (
   assign count_probe_sent = slot_write_valid;
 
   // RULES
-  outstanding_bounded: assert property (@(posedge clk) disable iff (reset) outstanding <= 3'd4);
-  queue_never_overflows: assert property (@(posedge clk) disable iff (reset) !push || !queue_kept[2]);
+  outstanding_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0) outstanding <= 3'd4);
+  queue_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0) !push || !queue_kept[2]);
 
 endmodule

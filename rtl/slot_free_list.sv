@@ -227,22 +227,22 @@ module slot_free_list (
   end
 
   // RULES
-  take_needs_offer: assert property (@(posedge clk) disable iff (reset) !allocate_take || allocate_valid);
-  pending_never_overflows: assert property (@(posedge clk) disable iff (reset) !allocate_take || !(&pending_valid));
-  written_slot_was_pending: assert property (@(posedge clk) disable iff (reset) !entry_written || (|(pending_valid & pending_head)));
+  take_needs_offer: assert property (@(posedge clk) disable iff (reset !== 1'b0) !allocate_take || allocate_valid);
+  pending_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0) !allocate_take || !(&pending_valid));
+  written_slot_was_pending: assert property (@(posedge clk) disable iff (reset !== 1'b0) !entry_written || (|(pending_valid & pending_head)));
 
   for (genvar first = 0; first < 4; first++) begin : gen_source_rules
     for (genvar second = first + 1; second < 5; second++) begin : gen_pair
-      one_free_request_per_bank: assert property (@(posedge clk) disable iff (reset)
+      one_free_request_per_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(free_request_valid[first] && free_request_valid[second] && free_request_slot[first][1:0] == free_request_slot[second][1:0]));
     end
   end
 
   for (genvar entry = 0; entry < 5; entry++) begin : gen_pending_rules
-    slot_never_given_twice: assert property (@(posedge clk) disable iff (reset)
+    slot_never_given_twice: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(allocate_take && pending_valid[entry] && pending_slot[entry] == allocate_slot));
     for (genvar source = 0; source < 5; source++) begin : gen_source
-      pending_slot_never_freed: assert property (@(posedge clk) disable iff (reset)
+      pending_slot_never_freed: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(accept_next[source] && pending_valid[entry] && pending_slot[entry] == free_request_slot[source]));
     end
   end

@@ -184,9 +184,9 @@ module slot_table (
   end
 
   // RULES
-  generator_read_never_refused: assert property (@(posedge clk) disable iff (reset)
+  generator_read_never_refused: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !generator_read_valid || !generator_bank_busy[generator_read_slot[1:0]]);
-  no_access_during_init: assert property (@(posedge clk) disable iff (reset)
+  no_access_during_init: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !init_active || !(write_valid || generator_read_valid || (|lane_read_valid) || scanner_read_valid));
 
 endmodule

@@ -139,7 +139,7 @@ module timeout_scanner (
   end
 
   // RULES
-  reserved_bounded: assert property (@(posedge clk) disable iff (reset) reserved <= EVENT_PLACES);
-  event_queue_never_overflows: assert property (@(posedge clk) disable iff (reset) !charged || !event_kept[1]);
+  reserved_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0) reserved <= EVENT_PLACES);
+  event_queue_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0) !charged || !event_kept[1]);
 
 endmodule
