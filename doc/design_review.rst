@@ -1,0 +1,176 @@
+==========================
+Design review of the plan
+==========================
+
+The plan was reviewed before any design work, by reading only the
+requirements and the plan and working concrete cases through it by hand. Each
+finding below is a fault shown with its failing case. The plan has been fixed
+as stated, and each fix is covered by a testbench run (``test=NAME``), by the
+protocol models (``make model``) or by a sign-off run. No flow was run for the
+review.
+
+DR-1 to DR-6 come from the first reading. DR-7 to DR-12 come from a second
+reading of the fixed plan, and DR-13 from the protocol models, which follow the
+RTL cycle by cycle. The broken variants named below are those of ``make
+model-mutants``, each of which must fail with its own error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - With ``descriptor_ready`` registered at the pin, a one-cycle dip in
+       ready drops descriptor D2 and sends D3 twice. The dropped probe later
+       counts as a false loss. ``s_axi_bready`` and ``s_axi_rready`` repeat a
+       response in the same way.
+     - The three ready inputs drive their output register's load enable
+       straight from the pin, which leaves 60% of the cycle (50% for AXI).
+     - ``test=ready_dips``
+   * - DR-2
+     - high
+     - Slot 37 times out and is freed at edge F and allocated again at F+2.
+       A late return that read the old entry (generation 1) at F+1 passes the
+       check and frees the new probe's slot at F+3. The old path gets a loss
+       and a good sample for one probe, and the new probe is never charged. A
+       global generation would repeat on a reused slot.
+     - A generation per slot, incremented at allocation. The free list
+       refuses frees for a recently allocated slot, and a good event goes out
+       only after the free list accepts.
+     - ``make model`` (slot protocol, variants with a 1-cycle window and
+       with pending slots not refused), ``test=slot_races``
+   * - DR-3
+     - high
+     - Health requests sent only at threshold crossings. Destination 17 keeps
+       its last path 15 after its clear is refused. When paths 0 to 7
+       recover, path 15 keeps losing but never crosses again and stays in the
+       bitmap. A threshold lowered from 8 to 4 while a streak is at 6 never
+       fires.
+     - Requests follow levels after every update. The health unit drops
+       requests that change nothing or would clear a last path.
+     - ``test=health``, ``test=axi_reset``
+   * - DR-4
+     - high
+     - Record banks have one port. Event A reads bank 0 at cycle 10 and
+       writes it at 13, when event D reads bank 0. If the read wins, A's
+       write-back goes over a stale half and an update is lost. A run on one
+       bank cannot go at one event a cycle.
+     - The write wins and the read waits a cycle. Reads that hit the
+       forwarding registers are skipped, and forwarding compares bank and
+       word. A record-window read waits only for a write under way and holds
+       back new events on its bank. Filter *k* owns consecutive banks placed
+       together. A run on one bank is specified at one event every two
+       cycles.
+     - ``make model`` (filter pipeline, variants where the read beats the
+       write, forwarding compares the word only, or the write stage ignores
+       the word just written), ``test=same_bank``
+   * - DR-5
+     - medium
+     - Counters on ``axi_clk`` see every other core edge, so 1,000 probes
+       count as 500. A one-cycle ``axi_clk`` request seen by the core for two
+       cycles acts twice, and a one-cycle ``clk`` response launched on the odd
+       edge is never seen.
+     - Counters on ``clk``. The core tracks the ``axi_clk`` phase, takes
+       each AXI request once and holds each response as a level until it is
+       taken.
+     - ``test=axi_phase``, ``test=workload``
+   * - DR-6
+     - high
+     - With a 16-bit send time in ns and an unbounded timeout, a timeout of
+       65,535 ns or more never expires. Lost probes keep their slots, and
+       after about 4 million probes with one dead path the pool drains and
+       probing stops.
+     - Send time in 4 ns units (bits 17:2, wrapping at 262 us), a 15-bit
+       timeout (131 us at most) and a scanner sweep of at most 16,384
+       cycles.
+     - ``test=backpressure``
+   * - DR-7
+     - high
+     - The send time was taken when the descriptor was built. A descriptor
+       held by a low ``descriptor_ready`` counts its wait as RTT, and one held
+       longer than the timeout is charged as a loss before it has left.
+     - The slot entry is written when the descriptor is taken. Until then the
+       slot is pending and every free request for it is refused.
+     - ``make model`` (slot protocol, variant with the send time taken at the
+       entry write), ``test=backpressure``
+   * - DR-8
+     - medium
+     - A recovering path whose loss estimate is still over its threshold
+       reaches its good streak and asks for a clear and a restore on one
+       update. Two requests per update exceed the health unit's one a cycle,
+       and the result depends on their order.
+     - One request per update at most. A loss asks only for a clear and a
+       good return only for a restore.
+     - ``test=health``
+   * - DR-9
+     - high
+     - A lane stalled behind a full filter queue holds an outcome whose slot
+       entry it has already read. Meanwhile the slot is freed, allocated and
+       written again, and the lane's free request arrives after the refusal
+       window and frees the next probe's slot.
+     - A lane or the scanner reads a slot only when it can hold the outcome,
+       so its free request follows the read after a fixed latency. The
+       refusal window is sized from that latency.
+     - ``make model`` (slot protocol, variants with a 1-cycle and a 4-cycle
+       window), ``test=slot_races``
+   * - DR-10
+     - high
+     - After a core reset the walk, the slot order and the generations start
+       again as before it. The return of the first probe sent before the
+       reset names the same slot, generation 1 and the same path as the
+       first probe after it, and is taken as that probe's return.
+     - A quiet period after initialization, equal to the timeout, in which no
+       probe is sent and every return is dropped.
+     - ``test=core_reset``
+   * - DR-11
+     - high
+     - The banks were taken in strict rotation, so every probe with a given
+       index[1:0] used the same slot bank. With one spine link dead, all
+       probes of that bank are lost, its 256 slots stay held until they time
+       out, and the rotation waits at that bank, which stops all probing.
+     - The rotation skips a bank with no free slot. It also skips a bank whose
+       port the entry write takes in that cycle, so the write wins and the
+       generator's read goes to the next bank.
+     - ``test=slot_races``, ``test=workload``
+   * - DR-12
+     - medium
+     - Hold on paths between ``clk`` and ``axi_clk`` was signed off with no
+       skew between the two clock ports. A chip that delivers ``axi_clk``
+       later than ``clk`` fails hold on the shared edge.
+     - The integration notes state a maximum skew of 10 ps between the two
+       ports, and the constraints add it to the uncertainty between the two
+       clocks in both directions.
+     - timing sign-off, hold at the fast corner
+   * - DR-13
+     - medium
+     - Record-window reads took only idle bank cycles. A window request in
+       cycle 0 and events on both words of bank 0 in cycles 1 and 2 keep the
+       bank reading and writing, so the read never finds a free cycle and
+       the AXI read waits as long as the run lasts.
+     - A waiting window read holds back every new event for its bank and
+       starts in the first cycle in which the bank is not written, at most
+       two cycles later.
+     - ``make model`` (filter pipeline, variant with window reads in idle
+       cycles only), ``test=same_bank``
+
+In the RTL a record write comes two cycles after its read, not three as in
+the case of DR-4. Same-bank events issued 1, 2 and 3 cycles apart still cover
+the collision. The models also showed that the rule for two free requests on
+one slot in one cycle can never apply, because every requester has the same
+latency and a bank grants one read a cycle. The specification states that
+property instead.
+
+The review also recomputed these and found them sound: the macro area
+(10,395 um2) and the outline at 52% utilization, pins per edge against edge
+length, the port budgets at 980 and 943 ps, the macro paths with the 10%
+derate, the two-stage find-first (about 530 ps) and the 3:1 select into the
+smoothing add (about 640 ps) at 943 ps, the slot-table and entropy bank
+budgets, the lane queue depth for a burst of 16 returns on all lanes, the
+bitmap read latency, and the record, entropy and bitmap mappings over 4,096
+paths. Static IR drop was not computed, because the plan gives no strap
+widths, and it is judged at the first power grid.

@@ -1,0 +1,168 @@
+=========================================
+Path telemetry engine: integration notes
+=========================================
+
+The engine is delivered as one hard block with an L-shaped outline, placed so
+that the transmit scheduler fills its northeast notch and abuts both of the
+notch's inner edges. The receive pipes reach it across the die from the west,
+and the PTP block, the AXI interconnect, clocks, resets and scan come in from
+the south. These notes say what the chip must provide. The ports and their
+behaviour are specified in *Path telemetry engine: ports and registers*, and
+the floorplan, clocks and budgets in *Path telemetry engine: specification*.
+
+Outline and pins
+================
+
+The outline is provisional until RTL freeze, when it is fixed from the
+synthesized cell area. The first floorplan is an L in a 220.32 um square with
+a 110.16 um square notch at the northeast, so the notch is exactly a quarter
+of the square. The hand-off LEF gives the final outline and every pin
+position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 12 18
+
+   * - Edge
+     - Ports
+     - Layer
+     - Neighbour
+   * - west
+     - ``return0_*`` to ``return3_*``
+     - M4
+     - receive pipes
+   * - notch, vertical edge
+     - ``descriptor_valid``, ``descriptor_data``, ``descriptor_ready``
+     - M4
+     - scheduler
+   * - notch, horizontal edge
+     - ``bitmap0_*``, ``bitmap1_*``, ``bitmap_ready``
+     - M5
+     - scheduler
+   * - south
+     - AXI4-Lite, ``nic_time``, clocks, resets, ``scan_enable``,
+       ``scan_in``, ``scan_out``, in four groups between the record banks
+     - M5
+     - interconnect, PTP block, clock and test control
+   * - north, east of the south arm
+     - none
+     -
+     -
+
+The block routes signals on M2 to M7 and has its power straps on M8 and M9,
+so the chip routes no wire across the block. Nothing of the block enters the
+notch, and the pins on the notch's edges stand 0.096 um back from it.
+
+Clocks
+======
+
+- ``axi_clk`` must run at half the frequency of ``clk``, with its rising edges
+  on every other rising edge of ``clk``. The chip derives it from ``clk``.
+- The two clock ports may be at most 10 ps apart, in either direction, at
+  every corner. Our constraints add those 10 ps to the setup and hold
+  uncertainty of every path between the two clocks, so a larger skew is not
+  covered by our hold sign-off.
+- Both clocks must run while either reset is asserted, because every register
+  resets synchronously.
+- In scan shift both clock ports carry the 100 MHz shift clock.
+
+Resets
+======
+
+``rst_n`` and ``axi_rst_n`` are active low and may be asserted and released
+asynchronously. Each must be held for at least 4 cycles of its own clock,
+which the specification explains in section *Resets*. No order is needed
+between them. At power-up we assert both with both clocks running and release
+them in any order.
+
+After ``rst_n`` the engine spends 256 cycles initializing, raises
+``bitmap_ready``, and then waits one timeout of NIC time before it probes or
+takes returns. Software waits for STATUS[0] before it relies on counters or
+records. A reset of one domain alone is allowed at any time, and the
+interface specification gives what each port does during and after it.
+
+Port budgets
+============
+
+The chip side of each interface must keep to the budgets in the
+specification, section *Port budgets*.
+
+- The receive pipes launch ``returnN_valid`` and ``returnN_data`` from
+  registers on ``clk``, so that they cross the die within 45% of the cycle.
+- The scheduler captures the descriptor and bitmap outputs within 40% of the
+  cycle after our clock edge, and its ``descriptor_ready`` and bitmap requests
+  reach our pins by 40% of the cycle.
+- The PTP block delivers ``nic_time`` within 50% of the cycle, and the AXI
+  interconnect uses 50% of the ``axi_clk`` cycle each way.
+- The resets are asynchronous, so the chip gives them no timing budget.
+
+NIC time
+========
+
+``nic_time`` is a 32-bit count of nanoseconds, synchronous to ``clk``, from the
+PTP block. The engine uses bits 17:2 for send times, RTTs, timeouts and the
+quiet period after a core reset.
+
+- The count must run whenever the engine runs. If it stops, the quiet period
+  after a core reset never ends and no slot ever times out.
+- The count must not step. A backward step makes every outstanding probe look
+  expired, and each is charged as a loss. A forward step adds itself to the
+  RTT of every probe in flight. The PTP block should slew the count instead.
+- Wrapping at 2^32 ns is harmless, because the engine works with differences
+  modulo 2^16 units.
+
+Transmit scheduler
+==================
+
+Descriptors:
+
+- Take a descriptor in a cycle where ``descriptor_valid`` and
+  ``descriptor_ready`` are both high, and only then. The engine holds it until
+  it is taken, but a core reset withdraws an offered descriptor.
+- ``descriptor_ready`` acts in the cycle it is sampled and may fall in any
+  cycle. A registered ready meets the 40% budget with ease.
+- The engine writes the send time when the descriptor is taken, so holding
+  ready low delays a probe without adding to its RTT or charging it as a loss.
+- Send the probe with descriptor bits 63:0 in it, and have the receive pipes
+  return those bits unchanged.
+- With ready high the engine offers one descriptor a cycle, so the scheduler
+  must take probes at that rate or hold ready low.
+
+Bitmap ports:
+
+- Read only while ``bitmap_ready`` is high. Requests while it is low give no
+  data.
+- Destination *d*'s paths are in word *d*\ [7:2], bits 16 x *d*\ [1:0] to
+  16 x *d*\ [1:0] + 15, with index *i* in bit 16 x *d*\ [1:0] + *i*. A 1 means
+  the path is up.
+- A request in cycle *t* returns its word with ``bitmapN_data_valid`` in
+  cycle *t* + 3. Each port takes a request every cycle.
+- After a core reset every path reads as up. The engine never clears a
+  destination's last path, so every destination always has a path to spray on.
+- The entropy value of each path is set by software in the engine's table, and
+  software keeps the scheduler's copy of those values consistent with it.
+
+Scan
+====
+
+- 16 chains of at most 1,000 flops. Chains 0 to 14 hold ``clk`` flops and
+  chain 15 holds the ``axi_clk`` flops. Each chain runs from ``scan_in[k]`` to
+  ``scan_out[k]``.
+- ``scan_enable`` selects shift in every scan flop and enables every clock
+  gate. It must be 0 in functional mode.
+- Shift runs at 100 MHz on both clock ports with 50% of the cycle as the port
+  budget. The chain lengths are delivered with the netlist.
+
+Power
+=====
+
+- M8 and M9 carry the block's power straps, and the M9 straps are its supply
+  pins. The chip feeds them at bumps 50 um apart for each net, on the
+  crossings of that net's M8 and M9 straps, with VSS offset 25 um from VDD in
+  both directions, under 16 um pads. The first floorplan has 16 VDD and 12 VSS
+  bumps.
+- The block draws near 77 mW (47 mW of it in the macros), about 110 mA a net
+  at 0.7 V.
+- The block's own static drop is held to 3% of the supply on each net, from
+  the bumps to the cells. The chip's drop up to the bumps adds to it and must
+  come out of the chip's own share.

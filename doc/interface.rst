@@ -1,0 +1,802 @@
+==========================================
+Path telemetry engine: ports and registers
+==========================================
+
+The engine talks to four neighbours. The transmit scheduler takes probe
+descriptors and reads the path-up bitmap, the four receive pipes hand over
+returned probes, the PTP block supplies NIC time, and software configures and
+reads the engine over AXI4-Lite. All ports except AXI are synchronous to
+``clk``, and the AXI ports are synchronous to ``axi_clk``.
+
+In this document a transfer "in cycle *t*" is one that is sampled at the
+rising edge that ends cycle *t*. Data outputs are undefined while their valid
+is low, and a testbench must not check them then.
+
+Ports
+=====
+
+The budget is the share of the cycle that the logic outside the block may use,
+as an input or output delay. The figures in ps are in the specification,
+section *Port budgets*. The two resets are asynchronous and have no budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 6 6 9 8 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - Core clock, 980 ps at A0 and 943 ps at B0.
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     -
+     - AXI clock at half the core frequency. Its rising edges coincide with
+       every other ``clk`` rising edge.
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - async
+     - Core reset, active low, asynchronous.
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - ``axi_clk``
+     - async
+     - AXI reset, active low, asynchronous.
+   * - ``scan_enable``
+     - in
+     - 1
+     - ``clk``
+     - 50%
+     - Scan shift. Must be 0 in functional mode.
+   * - ``scan_in``
+     - in
+     - 16
+     - chain's
+     - 50%
+     - Scan chain inputs. Unused in functional mode.
+   * - ``scan_out``
+     - out
+     - 16
+     - chain's
+     - 50%
+     - Scan chain outputs. Meaningless in functional mode.
+   * - ``nic_time``
+     - in
+     - 32
+     - ``clk``
+     - 50%
+     - Free-running NIC time in ns from the PTP block.
+   * - ``return0_valid`` to ``return3_valid``
+     - in
+     - 1
+     - ``clk``
+     - 45%
+     - A return is presented on this lane in this cycle. There is no
+       back-pressure.
+   * - ``return0_data`` to ``return3_data``
+     - in
+     - 64
+     - ``clk``
+     - 45%
+     - The returned probe (see `Return`_).
+   * - ``descriptor_valid``
+     - out
+     - 1
+     - ``clk``
+     - 40%
+     - A descriptor is offered.
+   * - ``descriptor_data``
+     - out
+     - 96
+     - ``clk``
+     - 40%
+     - The probe descriptor (see `Descriptor`_).
+   * - ``descriptor_ready``
+     - in
+     - 1
+     - ``clk``
+     - 40%
+     - The scheduler takes the descriptor in a cycle where both valid and
+       ready are high.
+   * - ``bitmap0_read_valid``, ``bitmap1_read_valid``
+     - in
+     - 1
+     - ``clk``
+     - 40%
+     - Read request on bitmap port 0 or 1.
+   * - ``bitmap0_read_address``, ``bitmap1_read_address``
+     - in
+     - 6
+     - ``clk``
+     - 40%
+     - Bitmap word (destination[7:2]).
+   * - ``bitmap0_data_valid``, ``bitmap1_data_valid``
+     - out
+     - 1
+     - ``clk``
+     - 40%
+     - Read data is valid in this cycle.
+   * - ``bitmap0_read_data``, ``bitmap1_read_data``
+     - out
+     - 64
+     - ``clk``
+     - 40%
+     - Bitmap word, bit {destination[1:0], index} = 1 for a path that is up.
+   * - ``bitmap_ready``
+     - out
+     - 1
+     - ``clk``
+     - 40%
+     - The bitmap ports serve requests. High from the end of initialization
+       after a core reset.
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1
+     - ``axi_clk``
+     - 50%
+     - Write address handshake.
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - ``axi_clk``
+     - 50%
+     - Byte address. Bits 1:0 are ignored.
+   * - ``s_axi_awprot``
+     - in
+     - 3
+     - ``axi_clk``
+     - 50%
+     - Unused.
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - in, out
+     - 1
+     - ``axi_clk``
+     - 50%
+     - Write data handshake.
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - ``axi_clk``
+     - 50%
+     - Write data.
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - ``axi_clk``
+     - 50%
+     - All zero means no write. Any other value writes the whole register.
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - out, in
+     - 1
+     - ``axi_clk``
+     - 50%
+     - Write response handshake.
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - 50%
+     - Always OKAY (0).
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in, out
+     - 1
+     - ``axi_clk``
+     - 50%
+     - Read address handshake.
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - ``axi_clk``
+     - 50%
+     - Byte address. Bits 1:0 are ignored.
+   * - ``s_axi_arprot``
+     - in
+     - 3
+     - ``axi_clk``
+     - 50%
+     - Unused.
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - out, in
+     - 1
+     - ``axi_clk``
+     - 50%
+     - Read data handshake.
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``axi_clk``
+     - 50%
+     - Read data.
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - 50%
+     - Always OKAY (0).
+
+Every input is registered at its pin. ``descriptor_ready``, ``s_axi_bready``
+and ``s_axi_rready`` also act in the cycle they are sampled, so a ready that
+falls for one cycle neither loses nor repeats a transfer.
+
+Handshakes
+----------
+
+- Descriptor. Once ``descriptor_valid`` is high, it stays high and
+  ``descriptor_data`` stays unchanged until the descriptor is taken. Only a
+  core reset withdraws an offered descriptor.
+- Returns. A return is taken in every cycle in which ``returnN_valid`` is high
+  and the engine is ready (see `Resets at the ports`_). All four lanes may
+  present a return in the same cycle.
+- Bitmap reads. A request in cycle *t* while ``bitmap_ready`` is high gives
+  ``bitmapN_data_valid`` high and the word in cycle *t* + 3. Each port takes a
+  request in every cycle, and the two ports are independent. Requests while
+  ``bitmap_ready`` is low are ignored and give no data.
+- AXI4-Lite. The slave follows the AXI4-Lite protocol and serves one write
+  and one read at a time. The address and data of a write may come in either
+  order or together. Every response is OKAY. Addresses are byte addresses of
+  32-bit registers.
+
+Formats
+=======
+
+A path is numbered {destination[7:0], index[3:0]}, so path = 16 x destination
++ index.
+
+Descriptor
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Value
+   * - 7:0
+     - destination
+     - path[11:4]
+   * - 11:8
+     - entropy index
+     - path[3:0]
+   * - 27:12
+     - entropy value
+     - the table's 16-bit value for the path
+   * - 37:28
+     - slot
+     - 0 to 1,023
+   * - 43:38
+     - generation
+     - 1 to 63, never 0
+   * - 47:44
+     - probe class
+     - PROBE.probe_class when the descriptor was built
+   * - 63:48
+     - engine id
+     - PROBE.engine_id when the descriptor was built
+   * - 95:64
+     - sequence number
+     - the number of descriptors taken since the core reset ended, modulo
+       2^32 (the first is 0)
+
+Return
+------
+
+A return carries bits 63:0 of its descriptor, unchanged.
+
+- Bits 63:48 must equal PROBE.engine_id, or the return is foreign.
+- Bits 37:28 (slot), 43:38 (generation) and 11:0 (index and destination) are
+  checked against the slot entry.
+- Bits 27:12 and 47:44 are not checked.
+
+Slot entry
+----------
+
+Each of the 1,024 slots has a 34-bit entry in bank slot[1:0], word slot[9:2].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Value
+   * - 15:0
+     - send time
+     - ``nic_time[17:2]`` in the cycle before the one in which the
+       descriptor was taken
+   * - 23:16
+     - destination
+     - descriptor bits 7:0
+   * - 27:24
+     - entropy index
+     - descriptor bits 11:8
+   * - 33:28
+     - generation
+     - descriptor bits 43:38
+
+After a core reset every entry is zero.
+
+Path record
+-----------
+
+Each path has a 32-bit record, read through the record window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Value
+   * - 13:0
+     - srtt
+     - smoothed RTT in 4 ns units, 0 to 16,383
+   * - 19:14
+     - var
+     - RTT variation in 16 ns units, 0 to 63
+   * - 27:20
+     - loss
+     - loss estimate as a fraction x 256, 0 to 255
+   * - 31:28
+     - streak
+     - two's complement, -8 to +7. Positive counts consecutive good returns,
+       negative counts consecutive losses.
+
+After a core reset every record is zero. Records live in bank path[2:0],
+word path[11:4], half path[3] (bits 31:0 for 0, bits 63:32 for 1).
+
+Entropy table
+-------------
+
+Path *p* takes the 16-bit value in bank *p*\ [3:2], word *p*\ [11:4], bits
+16 x *p*\ [1:0] + 15 to 16 x *p*\ [1:0]. No reset clears the table, so its
+content is undefined after power-up, and software writes every word before it
+sets ``probe_enable``.
+
+Bitmap
+------
+
+Bitmap word *w* holds paths 64 *w* to 64 *w* + 63, with path 64 *w* + *k* in
+bit *k*. So the word address is destination[7:2] and the bit is
+{destination[1:0], index}. A 1 means that the path is up. Both copies hold the
+same words, and both are written at the same edge.
+
+Probe generation
+================
+
+The generator offers at most one new descriptor every PACING.gap + 1 cycles,
+and only while ``probe_enable`` is 1 and the core is ready. With
+``descriptor_ready`` high and free slots in at least two slot banks it offers
+exactly one every PACING.gap + 1 cycles. With free slots in one bank only it
+offers one every other cycle at most. Descriptors held back by a low
+``descriptor_ready`` may leave back to back when it rises.
+
+- The walk visits every path in turn. The descriptor with sequence number *n*
+  is for path *n* mod 4,096.
+- The slot is one that is free, and no slot is given twice while it is
+  outstanding. The banks (slot[1:0]) are taken in turn after the bank of the
+  previous descriptor, and a bank is skipped when it has no free slot ready or
+  its port is busy in that cycle, so the order of slot numbers is otherwise
+  free. A bank with free slots is never passed over for more than 16
+  descriptors in a row.
+- The generation is the slot's previous generation plus one, with 63 followed
+  by 1. The first use of a slot after a core reset has generation 1.
+- The slot is outstanding from the edge that takes the descriptor until a good
+  return or a timeout frees it.
+- Clearing ``probe_enable`` stops new descriptors from being built. At most 8
+  descriptors already built are still offered, and each is held until taken.
+
+Return matching
+===============
+
+Each lane handles its returns in arrival order.
+
+1. A return whose bits 63:48 differ from PROBE.engine_id is foreign. It is
+   dropped and counted in ``returns_foreign``.
+2. Otherwise, a return that finds its lane's 16-entry queue full is dropped and
+   counted in ``returns_dropped``.
+3. Otherwise the lane reads the slot entry. If the generation or bits 11:0
+   differ from the entry, the return is stale.
+4. Otherwise the lane asks to free the slot. If the request is accepted, the
+   return is good, counts in ``returns_good`` and updates its path's record
+   with the RTT sample. Otherwise the return is stale.
+
+Stale returns are dropped and counted in ``returns_stale``. A free is refused
+for a slot that is free, for a slot whose descriptor has not been taken, and
+for a slot whose entry was written in the last few cycles. A genuine return
+is never refused, even one presented in the cycle after its descriptor was
+taken.
+
+A return must arrive before its slot has been used 62 more times. A copy
+that comes back later can meet the same generation again and be taken for a
+later probe of that slot. Each use of a slot lasts at least one round trip, so
+62 uses take at least 62 of the shortest round trips.
+
+Both time stamps take ``nic_time`` through one pin register. The send time is
+the value of ``nic_time[17:2]`` at the port in the cycle before the one in
+which the descriptor is taken, and the arrival time is its value in the cycle
+before the one in which the return is presented. The RTT sample, in 4 ns
+units, is::
+
+    R = min(16383, (arrival_time - send_time) mod 65536)
+
+The timeout scanner visits every slot at least once in 16,384 cycles while the
+filters are not stalled. It charges an outstanding slot as a loss when::
+
+    (nic_time[17:2] - send_time) mod 65536 >= TIMEOUT.timeout
+
+A charged slot counts in ``timeouts`` and applies a loss to its path's record.
+A probe that has no good return is therefore charged once ``nic_time[17:2]``
+has moved TIMEOUT units past its send time, and at most 16,448 cycles after
+that. A TIMEOUT of 0 charges every outstanding slot at the scanner's next
+visit.
+
+Filter arithmetic
+=================
+
+Each good return or loss updates its path's record exactly once. Updates of
+one path are applied in the order in which its filter takes them, each
+starting from the result of the one before. The shifts are a =
+FILTER.rtt_shift, b = FILTER.var_shift and c = FILTER.loss_shift, all
+integers are unsigned unless marked, and ``>>`` is a logical shift.
+
+Good return with sample R::
+
+    srtt'   = srtt - (srtt >> a) + (R >> a)
+    d       = |R - srtt| >> 2                     (srtt before the update)
+    var'    = min(63, var - (var >> b) + (d >> b))
+    loss'   = loss - (loss >> c)
+    streak' = (streak > 0) ? min(streak + 1, 7) : 1
+
+Loss::
+
+    srtt'   = srtt
+    var'    = var
+    loss'   = min(255, loss - (loss >> c) + (256 >> c))
+    streak' = (streak < 0) ? max(streak - 1, -8) : -1
+
+The srtt sum never exceeds 16,383, so it needs no saturation. With c = 0, a
+loss sets loss to 255 and a good return sets it to 0.
+
+Health rules
+============
+
+After each update the filter sends at most one request, from the updated
+record and the HEALTH register at that time::
+
+    after a loss:  clear   if (loss_streak_threshold != 0 and -streak' >= loss_streak_threshold)
+                              or loss' >= loss_threshold
+    after a good:  restore if streak' >= good_streak_threshold
+
+A loss never asks for a restore, and a good return never asks for a clear.
+Requests follow levels, so every qualifying update asks again. A
+loss_threshold of 0 asks for a clear at every loss. A loss_streak_threshold
+above 8 never fires, and a good_streak_threshold above 7 never restores, so a
+cleared path then stays down until software lowers it.
+
+The health unit keeps a 4,096-bit mask, all ones after a core reset, and
+applies one request a cycle in the order it takes them:
+
+- Clear of path *p*. If mask[*p*] is 0, nothing changes. If mask[*p*] is the
+  only 1 among the 16 paths of its destination, the clear is refused and
+  counted in ``health_refused``. Otherwise mask[*p*] is cleared and counted in
+  ``health_clears``.
+- Restore of path *p*. If mask[*p*] is 1, nothing changes. Otherwise mask[*p*]
+  is set and counted in ``health_restores``.
+- A change writes the whole 64-bit mask word to both bitmap copies.
+
+A destination therefore always has at least one path up.
+
+Registers
+=========
+
+Registers are 32 bits wide at byte addresses. Unlisted bits read 0 and are
+ignored on write. Unmapped addresses read 0 and ignore writes. Writes to
+read-only registers are ignored. The RW registers are reset by ``axi_rst_n``
+only, and the counters by ``rst_n`` only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 7 50 16
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - ID
+     - RO
+     - [31:0] 0x50544501
+     - constant
+   * - 0x004
+     - CONTROL
+     - RW
+     - [0] probe_enable
+     - 0
+   * - 0x008
+     - STATUS
+     - RO
+     - [0] core ready (initialization and quiet period over), [1]
+       initializing, [2] quiet period. All three are 0 while the core is in
+       reset.
+     - 0
+   * - 0x00C
+     - PROBE
+     - RW
+     - [15:0] engine_id, [19:16] probe_class
+     - 0, 0
+   * - 0x010
+     - PACING
+     - RW
+     - [15:0] gap, idle cycles between probes
+     - 0
+   * - 0x014
+     - TIMEOUT
+     - RW
+     - [14:0] timeout in 4 ns units
+     - 2500 (10 us)
+   * - 0x018
+     - FILTER
+     - RW
+     - [2:0] rtt_shift, [6:4] var_shift, [10:8] loss_shift
+     - 3, 2, 4
+   * - 0x01C
+     - HEALTH
+     - RW
+     - [7:0] loss_threshold, [11:8] loss_streak_threshold, [15:12]
+       good_streak_threshold
+     - 26, 3, 4
+   * - 0x020
+     - ENTROPY_ADDRESS
+     - RW
+     - [7:0] destination, [9:8] bank (index[3:2])
+     - 0
+   * - 0x024
+     - ENTROPY_DATA0
+     - RW
+     - [15:0] value for index[1:0] = 0, [31:16] value for index[1:0] = 1
+     - 0
+   * - 0x028
+     - ENTROPY_DATA1
+     - RW
+     - [15:0] value for index[1:0] = 2, [31:16] value for index[1:0] = 3. A
+       write also commits ENTROPY_DATA0 and ENTROPY_DATA1 as one 64-bit word
+       at ENTROPY_ADDRESS, and its response waits until the word is written.
+     - 0
+   * - 0x030
+     - RECORD_ADDRESS
+     - RW
+     - [11:0] path
+     - 0
+   * - 0x034
+     - RECORD_DATA
+     - RO
+     - [31:0] record of path RECORD_ADDRESS, fetched from its bank by each
+       read. The response waits until the record arrives.
+     - none
+   * - 0x040 + 4 *k*
+     - counter *k*
+     - RO
+     - [31:0] count, wrapping (table below)
+     - 0
+   * - 0x080
+     - COUNTER_CLEAR
+     - WO
+     - [0] write 1 to clear all counters together. Reads 0.
+     -
+
+Reads of ENTROPY_DATA0 and ENTROPY_DATA1 return the registers, not the table.
+An access to ENTROPY_DATA1 (write), RECORD_DATA, a counter or COUNTER_CLEAR
+is an access to the core, and its response waits while the core is in reset
+or initializing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - *k*
+     - Counter
+     - Counts
+   * - 0
+     - probes_sent
+     - descriptors taken
+   * - 1
+     - returns_received
+     - returns taken while the core is ready, all lanes
+   * - 2
+     - returns_dropped
+     - returns dropped because their lane's queue was full
+   * - 3
+     - returns_foreign
+     - returns whose engine id differs
+   * - 4
+     - returns_stale
+     - returns whose generation or path differs, or whose free was refused
+   * - 5
+     - returns_good
+     - good returns sent to the filters
+   * - 6
+     - timeouts
+     - losses charged by the scanner
+   * - 7
+     - records_updated
+     - filter updates, counted when the record is written
+   * - 8
+     - health_clears
+     - mask bits cleared
+   * - 9
+     - health_restores
+     - mask bits set
+   * - 10
+     - health_refused
+     - clears refused for a destination's last path
+   * - 11
+     - bitmap_reads
+     - bitmap read requests served, both ports
+
+Once every return has been settled, returns_received = returns_dropped +
+returns_foreign + returns_stale + returns_good, and records_updated =
+returns_good + timeouts. A counter read returns the count at one cycle between
+the read request and its response.
+
+Throughput
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Figure
+     - Value
+     - Condition
+   * - ``probes_per_kcycle``
+     - 1,000
+     - ``descriptor_ready`` high, PACING.gap = 0 and free slots in at least two
+       slot banks
+   * - ``filtered_per_kcycle``
+     - at least 999
+     - one return per cycle offered over the four lanes, spread over the
+       slot banks and the record banks
+   * - run on one record bank
+     - 500 per 1,000 cycles
+     - every event on paths with the same path[2:0]
+   * - lossless burst
+     - 16 returns on each of the four lanes at once
+     - every lane idle for the 160 cycles before the burst
+   * - bitmap reads
+     - one per cycle on each port
+     - ``bitmap_ready`` high
+
+The workload run (``test=workload``) prints both figures as ``FIGURE
+probes_per_kcycle N`` and ``FIGURE filtered_per_kcycle N``. The pool of 1,024
+slots limits the probe rate to 1,024 per round trip. A burst beyond the
+lossless one drops returns, and each drop is counted in ``returns_dropped``.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - a return and a timeout of one slot
+     - Exactly one of them frees the slot. Either the return is good and no
+       loss is charged, or the loss is charged and the return is stale. A
+       return is always good if its unsaturated RTT is at most TIMEOUT - 64
+       and nothing else freed its slot. For later returns the order is free until
+       the slot is charged.
+   * - two returns of one slot
+     - Exactly one is good, the first whose free request is accepted. On one
+       lane that is the earlier return. Across lanes the order is free. The
+       other return is stale.
+   * - two records of one word
+     - Both updates are applied, each to its own half, in the order the filter
+       takes them. Neither is lost.
+   * - two updates of one path from different lanes
+     - Both are applied. Their order is free, so the final record may differ
+       by order.
+   * - two clears for the last two up paths of one destination
+     - The first one taken clears its path and the second is refused. Which
+       one comes first is free when they come from different lanes.
+   * - a bitmap read and a health write of one word
+     - A read never mixes two writes. It returns the word as it stood after
+       the writes of the edge that sampled the request. Requests on both
+       ports sampled at the same edge for one word return the same data.
+   * - an entropy write and the generator's read
+     - A descriptor carries the old or the new 64-bit word's value, never a
+       mix. At most 8 descriptors offered after the write response carry the
+       old value.
+   * - a record-window read and a filter update of one word
+     - The read returns the stored record, which may lack the updates still
+       in the filter, and never a mix of fields. It waits only for a write
+       under way on its bank and holds back new events on that bank, so it
+       reaches the bank within two cycles even during a run of updates.
+   * - returns on different lanes
+     - Their order is free. Returns of one lane are handled in arrival order.
+   * - a configuration change during traffic
+     - The new value applies to every decision the core makes after the
+       write response. A decision in progress may use the old or the new
+       value of each field. PROBE applies to descriptors built after the
+       write, and at most 8 are built before. HEALTH applies from the next
+       update, TIMEOUT from the scanner's next visit and PACING from the next
+       gap. A return in flight with the old engine id becomes foreign.
+   * - a counter clear and counted events
+     - Events in the cycle of the clear may or may not be counted. Events
+       after the write response are counted.
+   * - an AXI read and an AXI write in flight together
+     - Their order is free. Software waits for the write response when it
+       needs the write first.
+
+Resets at the ports
+===================
+
+A reset reaches the logic at the third rising edge of its own clock after its
+pin falls, and releases it at the third rising edge after its pin rises.
+Minimum lengths and the reasons for them are in the specification, section
+*Resets*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Ports
+     - Core reset and initialization
+     - Quiet period after a core reset
+     - AXI reset alone
+   * - returns
+     - ignored, uncounted
+     - ignored, uncounted
+     - taken. The engine id is 0 from the reset on, so other returns are
+       foreign.
+   * - descriptor
+     - ``descriptor_valid`` low, an offered descriptor is withdrawn
+     - ``descriptor_valid`` low
+     - descriptors already built are offered, then ``descriptor_valid``
+       stays low (``probe_enable`` is 0)
+   * - bitmap
+     - ``bitmap_ready`` and ``bitmapN_data_valid`` low, requests ignored
+     - served (all ones after initialization)
+     - served
+   * - AXI
+     - registers served, core accesses wait
+     - served
+     - all ready and valid outputs low, no transfer taken
+
+After a core reset:
+
+- ``bitmap_ready`` rises when initialization ends, within 264 cycles of the
+  reset releasing the logic, and a request in the cycle it rises is served.
+- The quiet period ends when ``nic_time[17:2]`` has moved TIMEOUT units past
+  its value at the end of initialization, and STATUS[0] then rises.
+- A return presented in or after the cycle in which the first descriptor
+  after the reset is offered is taken.
+- Probing resumes if ``probe_enable`` is 1. The sequence number and the walk
+  restart at 0, every slot starts at generation 1, and every record is zero.
+- An AXI access to the core that was waiting, or in flight when the reset
+  came, completes after initialization and acts on the state after the reset.
+
+After an AXI reset:
+
+- The AXI ports take a transfer once the reset has released the logic. A
+  transfer offered in the first cycle after the pin rises is held by its
+  valid until then.
+- The configuration registers hold their reset values. Counters, records,
+  the mask and the slot table keep their state.
+- An access to the core that was in flight is abandoned. Whether its action
+  (an entropy commit or a counter clear) took place is free, and no response
+  for it is given.
