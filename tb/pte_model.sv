@@ -32,6 +32,16 @@ package pte_model_pkg;
   // of its slot, so that lane queueing can never turn a good return into a race.
   localparam int RACE_MARGIN = 64;
 
+  // BANK ROTATION
+  localparam int FAIRNESS_LIMIT   = 16;   // allocations a bank with free slots may be passed over
+  localparam int LANE_PLACES      = 24;   // returns a lane can hold before its free request: 16 queued and the registers
+  localparam int GENERATOR_PLACES = 8;    // descriptors between allocation and the port: four queued and the read pipeline
+
+  typedef struct {
+    longint mark;                          // cycle of the return, or its place among its lane's returns
+    int     id;
+  } release_t;
+
   typedef struct packed {
     bit [2:0]  kind;
     bit [1:0]  lane;
@@ -154,9 +164,18 @@ package pte_model_pkg;
     int        outstanding_in_bank[4];
     int        outstanding;
     bit [31:0] sequence_number;
-    int        last_bank;
-    bit        rotation_check;
     longint    rotation_checked;
+    int        passed_over[4];
+    int        largest_gap;
+    longint    accept_history[$];
+    release_t  recent_releases[$];
+    release_t  lane_releases[4][$];
+    int        release_bank[4096];
+    int        release_holds[4096];
+    int        release_count;
+    int        unsettled[4];
+    longint    lane_returns[4];
+    int        maybe_held[4];
 
     // ENTROPY TABLE
     bit [15:0] entropy_value[4096];
@@ -180,7 +199,8 @@ package pte_model_pkg;
     function new();
       errors = 0;
       epoch = 0;
-      rotation_check = 1;
+      rotation_checked = 0;
+      largest_gap = 0;
       for (int p = 0; p < 4096; p++) entropy_known[p] = 0;
       axi_reset();
       core_reset();
@@ -229,7 +249,13 @@ package pte_model_pkg;
       for (int b = 0; b < 4; b++) outstanding_in_bank[b] = 0;
       outstanding = 0;
       sequence_number = 0;
-      last_bank = -1;
+      for (int b = 0; b < 4; b++) begin
+        passed_over[b] = 0;
+        maybe_held[b] = 0;
+      end
+      for (int l = 0; l < 4; l++) lane_returns[l] = 0;
+      accept_history.delete();
+      forget_releases();
       for (int p = 0; p < 4096; p++) begin
         candidates[p].delete();
         candidates[p].push_back(zero);
@@ -354,6 +380,45 @@ package pte_model_pkg;
       slot_state[slot] = SLOT_FREE;
     endfunction
 
+    // Free slots of each bank that the free list must hold, for the window since the given cycle and since
+    // the allocation of the next descriptor to reach the port. A slot freed at a lane port stays taken
+    // inside the engine while its return can still be in the lane (one of the last LANE_PLACES returns
+    // there) or if its return came within the window, and one whose return may have been dropped stays
+    // taken until the scanner charges it. The bench updates it once a cycle.
+    int sure_free[4];
+
+    function void note_release(int lane, int bank);
+      int id;
+      id = release_count % 4096;
+      release_count++;
+      release_bank[id] = bank;
+      release_holds[id] = 2;
+      unsettled[bank]++;
+      recent_releases.push_back('{mark: cycle, id: id});
+      lane_releases[lane].push_back('{mark: lane_returns[lane], id: id});
+    endfunction
+
+    function void settle_release(int id);
+      release_holds[id]--;
+      if (release_holds[id] == 0) unsettled[release_bank[id]]--;
+    endfunction
+
+    function void forget_releases();
+      recent_releases.delete();
+      for (int l = 0; l < 4; l++) lane_releases[l].delete();
+      for (int b = 0; b < 4; b++) unsettled[b] = 0;
+    endfunction
+
+    function void update_sure_free(longint since);
+      if (accept_history.size() == GENERATOR_PLACES && accept_history[0] < since) since = accept_history[0];
+      while (recent_releases.size() != 0 && recent_releases[0].mark <= since)
+        settle_release(recent_releases.pop_front().id);
+      for (int l = 0; l < 4; l++)
+        while (lane_releases[l].size() != 0 && lane_releases[l][0].mark <= lane_returns[l] - LANE_PLACES)
+          settle_release(lane_releases[l].pop_front().id);
+      for (int b = 0; b < 4; b++) sure_free[b] = 256 - outstanding_in_bank[b] - maybe_held[b] - unsettled[b];
+    endfunction
+
     function void accept_descriptor(bit [95:0] descriptor, bit [31:0] now);
       bit [7:0]  destination;
       bit [3:0]  index;
@@ -365,7 +430,6 @@ package pte_model_pkg;
       bit [15:0] id;
       bit [31:0] sequence_field;
       bit [11:0] path;
-      bit        all_banks_roomy;
 
       destination = descriptor[7:0];
       index = descriptor[11:8];
@@ -390,14 +454,22 @@ package pte_model_pkg;
         fail($sformatf("descriptor %024h: entropy value %04h for path %03h, expected %04h", descriptor, entropy,
                        path, entropy_value[path]));
 
-      // rotation over the slot banks while every bank has plenty of free slots
-      all_banks_roomy = 1;
-      for (int b = 0; b < 4; b++) if (outstanding_in_bank[b] > 128) all_banks_roomy = 0;
-      if (rotation_check && all_banks_roomy && last_bank >= 0 && slot % 4 != (last_bank + 1) % 4)
-        fail($sformatf("descriptor %024h: slot %0d in bank %0d after bank %0d, banks must be taken in turn",
-                       descriptor, slot, slot % 4, last_bank), "bank_rotation");
-      if (rotation_check && all_banks_roomy && last_bank >= 0) rotation_checked++;
-      last_bank = slot % 4;
+      // fairness: a bank that surely had a free slot when this slot was allocated is passed over at most
+      // FAIRNESS_LIMIT times in a row
+      for (int b = 0; b < 4; b++) begin
+        if (b == slot % 4) passed_over[b] = 0;
+        else if (accept_history.size() == GENERATOR_PLACES && sure_free[b] > 0) begin
+          passed_over[b]++;
+          if (passed_over[b] > largest_gap) largest_gap = passed_over[b];
+          if (passed_over[b] > FAIRNESS_LIMIT)
+            fail($sformatf("bank_rotation: descriptor %024h: slot bank %0d, with %0d free slots, passed over by %0d allocations in a row",
+                           descriptor, b, sure_free[b], passed_over[b]), "bank_rotation");
+        end else
+          passed_over[b] = 0;
+      end
+      if (accept_history.size() == GENERATOR_PLACES) rotation_checked++;
+      accept_history.push_back(cycle);
+      if (accept_history.size() > GENERATOR_PLACES) void'(accept_history.pop_front());
 
       if (slot_state[slot] == SLOT_OUTSTANDING) begin
         if (may_have_expired(slot, now))
@@ -441,6 +513,8 @@ package pte_model_pkg;
         return RETURN_FOREIGN;
       end
 
+      // only a return that surely takes a place in the lane queue moves the lane's window on
+      if (!may_drop) lane_returns[lane]++;
       slot = int'(data[37:28]);
       path = {data[7:0], data[11:8]};
       if (slot_state[slot] != SLOT_OUTSTANDING || slot_generation[slot] != data[43:38] || slot_path[slot] != path) begin
@@ -478,6 +552,8 @@ package pte_model_pkg;
         pending[path].push_back('{kind: GOOD, lane: lane[1:0], rtt: rtt_of(slot, now), other_lane: 0, other_rtt: 0});
         fixed_count[RETURNS_GOOD]++;
       end
+      if (may_drop) maybe_held[slot % 4]++;
+      note_release(lane, slot % 4);
       release_slot(slot);
       return near_timeout ? RETURN_RACE : RETURN_GOOD;
     endfunction
@@ -492,6 +568,8 @@ package pte_model_pkg;
     function void charge_all_outstanding();
       for (int s = 0; s < 1024; s++)
         if (slot_state[s] == SLOT_OUTSTANDING) charge_loss(s);
+      for (int b = 0; b < 4; b++) maybe_held[b] = 0;
+      forget_releases();
     endfunction
 
     function int expired_count(bit [31:0] now);

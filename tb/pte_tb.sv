@@ -221,7 +221,8 @@ module pte_tb;
   int  foreign_percent = 0;
   int  corrupt_percent = 0;
   bit  hold_all = 0;
-  int  hold_rule = 0;               // 1 slot bank 0, 2 record banks 5 and 6
+  int  hold_rule = 0;               // 2 record banks 5 and 6
+  bit [3:0] held_slot_banks = '0;
   bit  dead_path [4096];
   int  path_probes [4096];
   bit  lanes_paused = 0;
@@ -289,7 +290,7 @@ module pte_tb;
     path_probes[path]++;
     lane = lane_random ? random_range(0, 3) : lane_of(path);
 
-    if (hold_all || (hold_rule == 1 && descriptor[29:28] == 2'd0) ||
+    if (hold_all || held_slot_banks[descriptor[29:28]] ||
         (hold_rule == 2 && (path[2:0] == 3'd5 || path[2:0] == 3'd6))) begin
       item.due = cycle;
       item.data = echo;
@@ -356,12 +357,20 @@ module pte_tb;
   longint    descriptors_in_window = 0;
   longint    probe_gap_expected = -1;
 
+  // ISSUE RATE
+  localparam int ISSUE_SETTLE = 16;    // cycles the conditions hold before a descriptor is due every cycle
+  bit        core_ready_seen = 0;
+  int        rate_writes_open = 0;
+  longint    issue_rule_start = -1;
+  longint    issue_rule_cycles = 0;
+
   // Monitors sample on the falling edge, where every port holds the value that the next rising edge takes.
   // edge_now numbers that rising edge.
   always @(negedge clk) begin
     longint edge_now;
     edge_now = cycle + 1;
     model.cycle = edge_now;
+    model.update_sure_free(edge_now - ISSUE_SETTLE);
 
     for (int l = 0; l < 4; l++)
       if (return_valid[l] === 1'b1) begin
@@ -400,6 +409,26 @@ module pte_tb;
       last_accept_cycle = edge_now;
       if (record_probe_cycles) accepted_cycles.push_back(edge_now);
       plan_return(descriptor_data);
+    end
+
+    // issue_every_cycle: probing on, no pacing gap and two slot banks with free slots give one descriptor in
+    // every cycle with descriptor_ready high
+    begin
+      int  roomy_banks;
+      bit  rule_now;
+      roomy_banks = 0;
+      for (int b = 0; b < 4; b++) if (model.sure_free[b] > GENERATOR_PLACES) roomy_banks++;
+      rule_now = core_ready_seen && !core_in_reset && rate_writes_open == 0 && model.probe_enable &&
+                 model.pacing_gap == 0 && roomy_banks >= 2;
+      if (!rule_now) issue_rule_start = -1;
+      else if (issue_rule_start < 0) issue_rule_start = edge_now;
+      if (rule_now && edge_now - issue_rule_start >= ISSUE_SETTLE && descriptor_ready === 1'b1) begin
+        issue_rule_cycles++;
+        if (descriptor_valid !== 1'b1)
+          model.fail($sformatf("issue_every_cycle: no descriptor with ready high, probing on, no pacing gap and free slots in %0d slot banks (%0d %0d %0d %0d)",
+                               roomy_banks, model.sure_free[0], model.sure_free[1], model.sure_free[2], model.sure_free[3]),
+                     "issue_every_cycle");
+      end
     end
 
     if (edge_now > 8 && bitmap_ready !== 1'b0 &&
@@ -735,11 +764,17 @@ module pte_tb;
   // REGISTER ACCESS
   bit [9:0]  entropy_address_shadow;
   bit [31:0] entropy_data0_shadow;
+  bit [31:0] entropy_data1_shadow;
 
   task automatic write_register(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hf);
     bit ok;
+    bit rate_write;
     if (address == TIMEOUT && strobe != 0) model.note_timeout_write_start(data[14:0]);
+    // the engine may follow CONTROL and PACING at any time during the write
+    rate_write = address inside {CONTROL, PACING};
+    if (rate_write) rate_writes_open++;
     axi_write(address, data, ok, strobe);
+    if (rate_write) rate_writes_open--;
     if (!ok) begin
       if (!axi_abort) fail($sformatf("write of %08h to %03h failed", data, address));
       return;
@@ -758,8 +793,10 @@ module pte_tb;
       HEALTH: model.set_health(data[7:0], data[11:8], data[15:12]);
       ENTROPY_ADDRESS: entropy_address_shadow = data[9:0];
       ENTROPY_DATA0: entropy_data0_shadow = data;
-      ENTROPY_DATA1: model.write_entropy(entropy_address_shadow[7:0], entropy_address_shadow[9:8],
-                                         {data, entropy_data0_shadow});
+      ENTROPY_DATA1: begin
+        entropy_data1_shadow = data;
+        model.write_entropy(entropy_address_shadow[7:0], entropy_address_shadow[9:8], {data, entropy_data0_shadow});
+      end
       COUNTER_CLEAR: if (data[0]) model.clear_counters();
       default: ;
     endcase
@@ -787,6 +824,11 @@ module pte_tb;
   task automatic program_entropy_range(int first, int count);
     for (int d = first; d < first + count; d++)
       for (int b = 0; b < 4; b++) program_entropy(d % 256, b, {random32(), random32()});
+    expect_register(ENTROPY_ADDRESS, {22'd0, entropy_address_shadow}, 32'h3ff, "entropy_window_read_back");
+    expect_register(ENTROPY_DATA0, entropy_data0_shadow, 32'hffffffff, "entropy_window_read_back");
+    expect_register(ENTROPY_DATA1, entropy_data1_shadow, 32'hffffffff, "entropy_window_read_back");
+    write_register(ENTROPY_DATA0, ~entropy_data0_shadow, 4'h0);
+    expect_register(ENTROPY_DATA0, entropy_data0_shadow, 32'hffffffff, "write with no strobe ignored");
   endtask
 
   task automatic set_filter(int rtt_shift, int var_shift, int loss_shift);
@@ -872,7 +914,10 @@ module pte_tb;
     start = cycle;
     forever begin
       read_register(STATUS, status);
-      if (status[0]) break;
+      if (status[0]) begin
+        core_ready_seen = !core_in_reset;
+        break;
+      end
       if (cycle < no_probe_until - 40 && status[0]) fail($sformatf("%s: STATUS ready before the quiet period ended", label));
       if (cycle - start > INIT_CYCLES + cycles_for_units(quiet_timeout_low) + 4000) begin
         fail($sformatf("%s: STATUS never showed core ready (%08h)", label, status));
@@ -971,6 +1016,7 @@ module pte_tb;
     rst_n = 0;
     core_reset_start = cycle + 1;
     core_in_reset = 1;
+    core_ready_seen = 0;
     no_probe_until = 1 << 40;
     model.core_reset();
     repeat (length) @(posedge clk);
@@ -1011,6 +1057,7 @@ module pte_tb;
     axi_reset_start = cycle;
     core_reset_start = cycle + 1;
     core_in_reset = 1;
+    core_ready_seen = 0;
     no_probe_until = 1 << 40;
     model.core_reset();
     model.axi_reset();
@@ -1108,6 +1155,8 @@ module pte_tb;
     quantum = 8;
     bitmap_background = 1;
     bitmap_background_percent = 50;
+    // one path loses every probe: its streak saturates and the health unit clears it
+    dead_path[12'h5A3] = 1;
     enable_probes(0);
     wait_cycles(1500);
     window_start = cycle;
@@ -1132,6 +1181,14 @@ module pte_tb;
     bitmap_background = 0;
     quiesce("workload");
     full_check("workload", 64);
+    begin
+      bit [31:0] record;
+      check_record(12'h5A3, "streak_saturates");
+      read_record(12'h5A3, record);
+      if (record[31:28] != 4'h8)
+        fail($sformatf("streak_saturates: path 5a3 lost every probe, record %s", record_text(record)));
+    end
+    dead_path[12'h5A3] = 0;
   endtask
 
   // BURST
@@ -1256,6 +1313,58 @@ module pte_tb;
   endtask
 
   // SLOT RACES
+  function automatic void release_held_banks(bit [3:0] banks, int spacing);
+    longint due;
+    due = cycle + 2;
+    for (int i = 0; i < held.size(); i++)
+      if (banks[held[i].data[29:28]]) begin
+        schedule_return(held[i].lane, due, held[i].data, 0, held[i].epoch);
+        held.delete(i);
+        i--;
+        due += spacing;
+      end
+  endfunction
+
+  // Fills the slot banks of the mask with held returns at half rate, so that the lanes keep up, then drains
+  // the lanes and counts the probes of a window in which every return is held, so that the generator has
+  // the free banks' ports to itself. One probe is due every spacing cycles.
+  task automatic fill_and_measure_banks(bit [3:0] full_banks, int spacing, string check);
+    longint start;
+    int last_bank;
+    write_register(CONTROL, 0);
+    wait_descriptors_idle();
+    delay_min = 40;
+    delay_max = 120;
+    held_slot_banks = full_banks;
+    release_held_banks(~full_banks, 2);
+    last_bank = 0;
+    for (int b = 0; b < 4; b++) if (full_banks[b]) last_bank = b;
+    enable_probes(1);
+    start = cycle;
+    while (model.outstanding_in_bank[last_bank] < 256 && cycle - start < 8000) @(posedge clk);
+    if (model.outstanding_in_bank[last_bank] < 256) fail($sformatf("%s: slot bank %0d never filled", check, last_bank));
+    write_register(CONTROL, 0);
+    wait_descriptors_idle();
+    start = cycle;
+    while (queued_returns() != 0 && cycle - start < 4000) @(posedge clk);
+    wait_cycles(64);
+    hold_all = 1;
+    enable_probes(0);
+    wait_cycles(32);
+    start = cycle;
+    descriptors_in_window = 0;
+    wait_cycles(400);
+    note($sformatf("%s: %0d probes in %0d cycles with slot banks %b full", check, descriptors_in_window,
+                   cycle - start, full_banks));
+    if (spacing * descriptors_in_window + spacing < cycle - start)
+      fail($sformatf("%s: %0d probes in %0d cycles with slot banks %b full, expected one every %0d cycles", check,
+                     descriptors_in_window, cycle - start, full_banks, spacing));
+    write_register(CONTROL, 0);
+    wait_descriptors_idle();
+    hold_all = 0;
+    release_held_banks(~full_banks, 2);
+  endtask
+
   task automatic test_slot_races();
     longint start;
     int seen_full;
@@ -1287,6 +1396,18 @@ module pte_tb;
     quiesce("timeout_boundary_charged_once");
     full_check("timeout_boundary_charged_once", 0);
 
+    // a run of lost probes, charged back to back by the scanner while returns keep the filters busy
+    write_register(TIMEOUT, 100);
+    delay_min = 30;
+    delay_max = 60;
+    return_percent = 0;
+    enable_probes(0);
+    run_until_probes(300, 2000);
+    return_percent = 100;
+    run_until_probes(1500, 4000);
+    quiesce("losses_back_to_back");
+    full_check("losses_back_to_back", 0);
+
     // lanes stalled behind a full filter queue while the scanner charges and slots are reissued
     write_register(TIMEOUT, 200);
     hold_all = 1;
@@ -1317,10 +1438,11 @@ module pte_tb;
     full_check("stalled_lane_never_frees_next_probe", 0);
 
     // one slot bank kept full: the rotation skips it and probing goes on every cycle
-    write_register(TIMEOUT, 2500);
+    // held returns wait up to 24 us
+    write_register(TIMEOUT, 6000);
     delay_min = 40;
     delay_max = 120;
-    hold_rule = 1;
+    held_slot_banks = 4'b0001;
     enable_probes(0);
     start = cycle;
     while (model.outstanding_in_bank[0] < 250 && cycle - start < 5000) @(posedge clk);
@@ -1341,13 +1463,17 @@ module pte_tb;
     if (descriptors_in_window + 1 < cycle - start)
       fail($sformatf("full_bank_skipped: %0d probes in %0d cycles with slot bank 0 full, expected one every cycle",
                      descriptors_in_window, cycle - start));
+
+    // two slot banks full, then three: one probe every cycle, then one every other cycle
+    fill_and_measure_banks(4'b0011, 1, "two_banks_left");
+    fill_and_measure_banks(4'b0111, 2, "one_bank_left");
     write_register(CONTROL, 0);
     begin
       bit [31:0] dropped;
       read_counter(RETURNS_DROPPED, dropped);
       note($sformatf("full_bank_skipped: %0d returns dropped before the held ones are released", dropped));
     end
-    hold_rule = 0;
+    held_slot_banks = '0;
     quiesce("full_bank_skipped");
     full_check("full_bank_skipped", 16);
   endtask
@@ -1446,6 +1572,51 @@ module pte_tb;
       fail($sformatf("loss_only_clears: path %03h restored or kept by a loss (destination %0d keeps %04h)", path_s,
                      destination_b, bits));
     for (int p = 0; p < 4096; p++) dead_path[p] = 0;
+
+    // every path loses: each destination keeps exactly one path, then every path comes back
+    begin
+      int every_path[$];
+      longint expected_clears;
+      bit [31:0] clears_before;
+      bit [31:0] restores_before;
+      bit [31:0] count;
+      for (int p = 0; p < 4096; p++) every_path.push_back(p);
+      read_bitmap_words(0, 0, 64, words);
+      expected_clears = 0;
+      foreach (words[w]) expected_clears += $countones(words[w]) - 4;
+      read_counter(HEALTH_CLEARS, clears_before);
+      read_counter(HEALTH_RESTORES, restores_before);
+      set_health(255, 1, 1);
+      return_percent = 0;
+      enable_probes(0);
+      run_until_paths_probed(every_path, 20000);
+      quiesce("every_path_lost");
+      return_percent = 100;
+      full_check("every_path_lost", 0);
+      for (int p = 0; p < 2; p++) begin
+        read_bitmap_words(p, 0, 64, words);
+        foreach (words[w])
+          for (int k = 0; k < 4; k++)
+            if ($countones(words[w][16 * k +: 16]) != 1)
+              fail($sformatf("every_path_lost: bitmap%0d destination %0d keeps paths %04h, expected exactly one", p,
+                             4 * w + k, words[w][16 * k +: 16]));
+      end
+      read_counter(HEALTH_CLEARS, count);
+      if (count - clears_before != expected_clears)
+        fail($sformatf("every_path_lost: %0d clears, expected %0d", count - clears_before, expected_clears));
+      enable_probes(0);
+      run_until_paths_probed(every_path, 20000);
+      quiesce("every_path_restored");
+      full_check("every_path_restored", 0);
+      for (int p = 0; p < 2; p++) begin
+        read_bitmap_words(p, 0, 64, words);
+        foreach (words[w])
+          if (words[w] != '1) fail($sformatf("every_path_restored: bitmap%0d word %0d reads %016h", p, w, words[w]));
+      end
+      read_counter(HEALTH_RESTORES, count);
+      if (count - restores_before != 3840)
+        fail($sformatf("every_path_restored: %0d restores, expected 3840", count - restores_before));
+    end
   endtask
 
   // SAME BANK
@@ -1535,6 +1706,7 @@ module pte_tb;
     rst_n = 0;
     core_reset_start = cycle + 1;
     core_in_reset = 1;
+    core_ready_seen = 0;
     no_probe_until = 1 << 40;
     model.core_reset();
     repeat (RESET_CYCLES) @(posedge clk);
@@ -1785,6 +1957,7 @@ module pte_tb;
     longint dead_sent;
     longint expiry;
     int dead;
+    int late_path;
     nic_start = 64'h1_0000_0000 - 64'd60_000;
     start_up(300);
     configure_identity(16'hBAC4, 4'd8);
@@ -1835,6 +2008,27 @@ module pte_tb;
       dead_path[path] = 1;
       note($sformatf("largest_timeout_charged: path %03h dead from cycle %0d", path, accepted_cycles[0]));
     end
+
+    // the second probe's return comes back after 70,000 cycles, past the 16,383 units of a round trip
+    while (accepted_cycles.size() < 2) @(posedge clk);
+    begin
+      bit moved;
+      late_path = 0;
+      moved = 0;
+      for (int s = 0; s < 1024; s++)
+        if (model.slot_state[s] == SLOT_OUTSTANDING && model.slot_cycle[s] == accepted_cycles[1]) late_path = model.slot_path[s];
+      for (int l = 0; l < 4; l++)
+        for (int i = 0; i < lane_queue[l].size(); i++)
+          if (!moved && path_of(lane_queue[l][i].data) == late_path) begin
+            return_item_t item;
+            item = lane_queue[l][i];
+            lane_queue[l].delete(i);
+            schedule_return(l, accepted_cycles[1] + 70000, item.data, 0, item.epoch);
+            moved = 1;
+          end
+      if (!moved) fail("rtt_saturates: the second probe's return was not found in the lane queues");
+      note($sformatf("rtt_saturates: return of path %03h held until cycle %0d", late_path, accepted_cycles[1] + 70000));
+    end
     dead_sent = accepted_cycles[0];
     expiry = dead_sent + cycles_for_units(32767);
     while (cycle < expiry - 2000) wait_cycles(expiry - 2000 - cycle < 10000 ? expiry - 2000 - cycle : 10000);
@@ -1851,6 +2045,13 @@ module pte_tb;
     dead_path[dead] = 0;
     quiesce("nic_time_wrap");
     full_check("nic_time_wrap", 16);
+    begin
+      bit [31:0] record;
+      check_record(late_path, "rtt_saturates");
+      read_record(late_path, record);
+      if (record[13:0] != 14'h3fff)
+        fail($sformatf("rtt_saturates: path %03h, one return after 70,000 cycles, record %s", late_path, record_text(record)));
+    end
   endtask
 
   // RANDOM
@@ -1935,6 +2136,8 @@ module pte_tb;
     endcase
 
     if (model.rotation_checked == 0 && test_name == "workload") fail("bank rotation was never checked");
+    note($sformatf("bank_rotation: largest gap %0d allocations in %0d checked; issue_every_cycle applied in %0d cycles",
+                   model.largest_gap, model.rotation_checked, issue_rule_cycles));
     note($sformatf("%0d descriptors accepted, %0d bitmap reads served", accepted_total, bitmap_served));
     foreach (model.repeats[check])
       if (model.repeats[check] > 3) note($sformatf("check %s failed %0d times in all", check, model.repeats[check]));
