@@ -1,0 +1,150 @@
+set misses 0
+proc miss {text} {
+    global misses
+    puts "MISS: $text"
+    incr misses
+}
+
+# A bound can be tightened from the environment, to see the check fail.
+proc bound {name default} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return $default
+}
+
+set database $::env(DATABASE)
+set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+        read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+    }
+}
+foreach macro {fakeram_256x64 fakeram7_256x34 fakeregfile_64x64} {
+    read_liberty $lib_dir/$macro.lib
+}
+read_db $database
+read_sdc [file rootname $database].sdc
+set block [ord::get_db_block]
+proc um {value} { return [expr {double($value) / [$::block getDbUnitsPerMicron]}] }
+
+# SLVT SHARE
+# Cells are the standard cells with a function: macros, taps, fill and decaps are left out.
+set slvt_cap_pct [bound SLVT_CAP_PCT 25]
+set counts [dict create R 0 L 0 SL 0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+        dict incr counts $vt
+    }
+}
+set cells [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+set slvt_pct [expr {100.0 * [dict get $counts SL] / $cells}]
+puts [format "cells %d: RVT %d, LVT %d, SLVT %d (%.1f%%, cap %.0f%%)" $cells \
+    [dict get $counts R] [dict get $counts L] [dict get $counts SL] $slvt_pct $slvt_cap_pct]
+if {$slvt_pct > $slvt_cap_pct} { miss [format "SLVT share %.1f%% is over %.0f%%" $slvt_pct $slvt_cap_pct] }
+
+# UTILIZATION OVER THE L
+# The core is the die's L moved in on every side by the core margin. For a rectilinear outline
+# with one inner corner its area is A - margin x perimeter + 4 margin^2.
+set area 0.0
+set perimeter 0.0
+set points [[$block getDieAreaPolygon] getPoints]
+set following [lrange $points 1 end]
+lappend following [lindex $points 0]
+foreach point $points next $following {
+    lassign [lmap value [concat $point $next] { um $value }] x0 y0 x1 y1
+    set area [expr {$area + ($x0 * $y1 - $x1 * $y0) / 2.0}]
+    set perimeter [expr {$perimeter + abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+set margin [um [expr {[[$block getCoreArea] xMin] - [[$block getDieArea] xMin]}]]
+set core_area [expr {abs($area) - $margin * $perimeter + 4 * $margin * $margin}]
+
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+puts [format "utilization %.1f%% of the L core (%.0f um2)" $utilization $core_area]
+
+# The outline is sized at freeze, so the target holds on the floorplan, before placement adds
+# repair buffers and the clock tree.
+set utilization_target 52
+set utilization_tolerance [bound UTILIZATION_TOLERANCE_PCT 1]
+if {[string match 2_floorplan* [file tail $database]]} {
+    puts "utilization target $utilization_target% +- $utilization_tolerance at the floorplan"
+    if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+        miss [format "utilization %.1f%% is not within %s of %d%%" $utilization $utilization_tolerance $utilization_target]
+    }
+}
+
+# CLOCK TREES
+# From the clock tree stage on, latency is the propagated arrival at the slow corner without
+# derates, at every register clock pin and every macro clock pin. Routed stages use their
+# extracted parasitics. Each sink must lie within 5% of the period or 30 ps of its clock's mean,
+# the rule that sign-off holds port registers to, and the two trees' means within the same
+# distance, since the trees are balanced at the crossing registers.
+if {![regexp {^[4-6]_} [file tail $database]]} {
+    puts "targets: $misses misses (no clock tree yet)"
+    exit [expr {$misses > 0}]
+}
+
+source /opt/orfs/flow/platforms/asap7/setRC.tcl
+set spef [file rootname $database].spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
+unset_timing_derate
+set_propagated_clock [all_clocks]
+
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    dict set sinks [get_full_name $pin] $pin
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name {clk rclk wclk} {
+        if {[$inst findITerm $name] ne "NULL"} {
+            dict set sinks [$inst getName]/$name [get_pins [$inst getName]/$name]
+        }
+    }
+}
+
+set period [get_property [get_clocks clk] period]
+set window_ps [expr {max([bound SKEW_WINDOW_PCT 5] * $period / 100.0, [bound SKEW_WINDOW_PS 30])}]
+set means [dict create]
+foreach clock {clk axi_clk} {
+    set latencies {}
+    dict for {name pin} $sinks {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 1 && [get_name $clocks] eq $clock} {
+            lappend latencies [list [get_property $pin arrival_max_rise] $name]
+        }
+    }
+    set sorted [lsort -real -index 0 $latencies]
+    lassign [lindex $sorted 0] earliest earliest_sink
+    lassign [lindex $sorted end] latest latest_sink
+    set latencies [lmap item $latencies { lindex $item 0 }]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    dict set means $clock $mean
+    puts [format "clock %s: %d sinks, insertion delay %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
+        $clock [llength $latencies] $earliest $latest $mean [expr {$latest - $earliest}]]
+    puts "  earliest $earliest_sink, latest $latest_sink"
+    set spread [expr {max($latest - $mean, $mean - $earliest)}]
+    if {$spread > $window_ps} {
+        miss [format "clock %s has a sink %.1f ps from its mean, over %.1f ps" $clock $spread $window_ps]
+    }
+}
+
+set imbalance [expr {abs([dict get $means clk] - [dict get $means axi_clk])}]
+puts [format "trees: mean insertion delays %.1f ps apart, window %.1f ps" $imbalance $window_ps]
+if {$imbalance > $window_ps} {
+    miss [format "the two trees' mean insertion delays are %.1f ps apart, over %.1f ps" $imbalance $window_ps]
+}
+
+puts "targets: $misses misses"
+if {$misses} { exit 1 }
