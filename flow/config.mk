@@ -57,8 +57,10 @@ export SCAN_CHAINS = 16
 export SCAN_CHAIN_LENGTH = 1000
 
 # REPAIR
+# Hold is repaired on estimated wires with 15 ps in hand, because routing took up to 11 ps of it
+# on paths into the SRAMs, and sign-off reads those at the fast corner from extracted wires.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
 
 # CLOCK TREES

@@ -77,14 +77,14 @@ place_interface $ports north [expr {$notch_y - $notch_clearance}] [expr {$notch_
 set ports [interface_ports {bitmap0_read_valid bitmap0_read_address* bitmap0_data_valid bitmap0_read_data*}]
 place_interface $ports north [expr {$notch_y - $notch_clearance}] [expr {$middle + 1}] [expr {$die_width - 3}]
 
-# SOUTH: AXI4-LITE, NIC TIME, CLOCKS AND RESETS, SCAN
+# SOUTH: SCAN, AXI4-LITE, NIC TIME, CLOCKS AND RESETS
 # The record banks stand on the south edge from x = 40 um, in pairs around the channels of their
 # filters. A pin under a bank reaches its first cell only through the strip below the bank, which
-# overflows, so the pins take the open stretches: the AXI port west of the banks, and NIC time,
-# the clocks and the scan ports in the channels of filters 0, 1 and 2. The clocks enter near the
-# middle of the die.
+# overflows, so the pins take the open stretches: the scan ports and the AXI port west of the
+# banks, where the chains begin, and NIC time and the clocks in the channels of filters 0 and 1.
+# The clocks enter near the middle of the die.
+place_interface [interface_ports {scan_in* scan_out*}] south 0 2 12
 set ports [interface_ports {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}]
-place_interface $ports south 0 2 38
+place_interface $ports south 0 12.5 38
 place_interface [interface_ports {nic_time*}] south 0 57.7 65.7
 place_interface [interface_ports {scan_enable rst_n clk axi_clk axi_rst_n}] south 0 102.2 108.2
-place_interface [interface_ports {scan_in* scan_out*}] south 0 144.6 152.6

@@ -14,7 +14,6 @@ report_tns
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
 report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $::env(REPORTS_DIR)/${stage}_setup_ends.txt
-report_failing_paths -format tsv -max_count 400 -file $::env(REPORTS_DIR)/${stage}_failing.tsv
 
 # THRESHOLDS
 set counts [dict create]
