@@ -24,7 +24,7 @@ RTL_FILES ?= $(shell python3 $(TOOLS_DIR)/rtl_files.py $(PROJECT_DIR)/design.jso
 # aim the clock pins under sign-off's limit.
 LAYPNR_SETTINGS = PRE_GLOBAL_PLACE_TCL=$(TOOLS_DIR)/laypnr_place.tcl PRE_RESIZE_TCL=$(TOOLS_DIR)/laypnr_place.tcl \
 	PRE_DETAIL_PLACE_TCL=$(TOOLS_DIR)/laypnr_place.tcl \
-	CTS_ARGS="-repair_clock_nets -max_skew 40 -max_slew 60"
+	CTS_ARGS="-repair_clock_nets -max_skew 40 -max_slew 60 -apply_ndr root_only"
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) $(LAYPNR_SETTINGS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -116,11 +116,17 @@ check-floorplan:
 # PICTURES
 # laypnr draws nothing, so OpenROAD draws from the DEF.
 .PHONY: pictures
-pictures: $(PROJECT_DIR)/doc/layout.png
+pictures: $(PROJECT_DIR)/doc/layout.png $(PROJECT_DIR)/build/pictures/place_congestion.png
 
 $(PROJECT_DIR)/doc/layout.png: $(FLOW_RESULTS)/6_final.def $(PROJECT_DIR)/flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit $(PROJECT_DIR)/flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+
+# The placement under a congestion map, from OpenROAD's own global route of the placed DEF.
+$(PROJECT_DIR)/build/pictures/place_congestion.png: $(FLOW_RESULTS)/3_place.def $(PROJECT_DIR)/flow/picture.tcl
+	mkdir -p $(dir $@)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 PICTURE_CONGESTION=1 FLOW_HOME=$(FLOW_HOME) \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(PROJECT_DIR)/flow/picture.tcl > $(FLOW_LOGS)/picture_congestion.log 2>&1
 
 # HAND-OFF VIEWS
 # Liberty is written one corner a session, since several loaded corners mix their clock-to-output
