@@ -16,7 +16,7 @@ all: finish views pictures
 
 # BENCH, COVERAGE AND MUTANTS
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early: place
@@ -43,7 +43,7 @@ ci:
 
 .PHONY: $(CI_STEPS)
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/signoff-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-function
 
 ci-place: place place-checks
 

@@ -378,10 +378,12 @@ Probe generation
 
 The generator offers at most one new descriptor every PACING.gap + 1 cycles,
 and only while ``probe_enable`` is 1 and the core is ready. With
-``descriptor_ready`` high and free slots in at least two slot banks it offers
-exactly one every PACING.gap + 1 cycles. With free slots in one bank only it
-offers one every other cycle at most. Descriptors held back by a low
-``descriptor_ready`` may leave back to back when it rises.
+``descriptor_ready`` high and free slots in three or four slot banks it offers
+exactly one every PACING.gap + 1 cycles. With PACING.gap = 0 and free slots in
+two banks only it offers at least 3 descriptors in every 5 cycles, and with one
+bank only at least 1 in every 3 cycles. Probing never stops while a slot is
+free. Descriptors held back by a low ``descriptor_ready`` may leave back to
+back when it rises.
 
 - The walk visits every path in turn. The descriptor with sequence number *n*
   is for path *n* mod 4,096.
