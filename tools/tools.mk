@@ -163,7 +163,7 @@ $(VIEWS)/pte_%.lib $(VIEWS)/pte_%.spef: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/pte
 signoff:
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk flow-clean
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk finish views pictures
-	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pte.toml -j $(THREADS) --out build/signoff/pte-a0
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pte.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pte-a0
 
 signoff-partial:
 	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pte.toml -j $(THREADS) \
