@@ -10,8 +10,8 @@ protocol models (``make model``) or by a sign-off run. No flow was run for the
 review.
 
 DR-1 to DR-6 come from the first reading. DR-7 to DR-12 come from a second
-reading of the fixed plan, and DR-13 from the protocol models, which follow the
-RTL cycle by cycle. The broken variants named below are those of ``make
+reading of the fixed plan, DR-13 from the protocol models, which follow the
+RTL cycle by cycle, and DR-14 from the testbench. The broken variants named below are those of ``make
 model-mutants``, each of which must fail with its own error.
 
 .. list-table::
@@ -157,6 +157,18 @@ model-mutants``, each of which must fail with its own error.
        two cycles later.
      - ``make model`` (filter pipeline, variant with window reads in idle
        cycles only), ``test=same_bank``
+   * - DR-14
+     - low
+     - The plan promised a probe every cycle while a slot is free. With
+       slot banks 0 and 1 full, each probe's entry write lands four cycles
+       after its allocation on the bank whose turn it is, once in five
+       cycles: 320 probes in 400 cycles, and 160 with one bank left.
+     - The specification gives the rate by free banks: one a cycle with
+       three or four, at least 3 in 5 with two, at least 1 in 3 with one.
+       An odd write distance was tried and not kept (see the plan's bank
+       budget).
+     - ``test=slot_races`` (windows ``two_banks_left`` and
+       ``one_bank_left``)
 
 In the RTL a record write comes two cycles after its read, not three as in
 the case of DR-4. Same-bank events issued 1, 2 and 3 cycles apart still cover

@@ -145,8 +145,8 @@ Bitmap ports:
 Scan
 ====
 
-- 16 chains of at most 1,000 flops. Chains 0 to 14 hold ``clk`` flops and
-  chain 15 holds the ``axi_clk`` flops. Each chain runs from ``scan_in[k]`` to
+- 16 chains of at most 1,000 flops. Chain 0 holds the ``axi_clk`` flops and
+  chains 1 to 15 hold the ``clk`` flops. Each chain runs from ``scan_in[k]`` to
   ``scan_out[k]``.
 - ``scan_enable`` selects shift in every scan flop and enables every clock
   gate. It must be 0 in functional mode.
