@@ -199,9 +199,16 @@ package pte_model_pkg;
     function new();
       errors = 0;
       epoch = 0;
+      cycle = 0;
       rotation_checked = 0;
       largest_gap = 0;
-      for (int p = 0; p < 4096; p++) entropy_known[p] = 0;
+      release_count = 0;
+      engine_id = 0;
+      probe_class = 0;
+      for (int p = 0; p < 4096; p++) begin
+        entropy_known[p] = 0;
+        path_settles[p] = 0;
+      end
       axi_reset();
       core_reset();
     endfunction

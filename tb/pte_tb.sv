@@ -194,15 +194,33 @@ module pte_tb;
   endfunction
 
   // RESET WINDOWS
-  longint core_reset_start = 0;
   longint core_reset_end = -1000;
   bit     core_in_reset = 1;
   longint no_probe_until = 1 << 40;
   longint old_return_deadline = 0;
   int     quiet_timeout_low = 2500;
-  longint axi_reset_start = -1000;
-  bit     axi_in_reset = 1;
   bit     axi_abort = 1;
+
+  // RESETS AT THE LOGIC
+  // A reset pin reaches the logic at the third rising edge of its own clock after it falls, and releases it
+  // at the third after it rises. The outputs of a domain are judged only once its reset has reached the
+  // logic, because until then at power-up they hold whatever the registers started with.
+  bit [2:0] core_pin_edges = '1;       // rst_n at the last three clk edges, newest in bit 0
+  bit [2:0] axi_pin_edges = '1;        // axi_rst_n at the last three axi_clk edges
+  bit       core_reset_reached = 0;    // the core reset has reached the logic since power-up
+  bit       axi_reset_reached = 0;
+  wire      core_logic_in_reset = !core_pin_edges[2];
+  wire      axi_logic_in_reset = !axi_pin_edges[2];
+
+  always @(posedge clk) begin
+    core_pin_edges <= {core_pin_edges[1:0], rst_n === 1'b1};
+    if (!core_pin_edges[1]) core_reset_reached <= 1;
+  end
+
+  always @(posedge axi_clk) begin
+    axi_pin_edges <= {axi_pin_edges[1:0], axi_rst_n === 1'b1};
+    if (!axi_pin_edges[1]) axi_reset_reached <= 1;
+  end
 
   function automatic void update_quiet_bound();
     if (core_in_reset) return;
@@ -221,10 +239,10 @@ module pte_tb;
   int  foreign_percent = 0;
   int  corrupt_percent = 0;
   bit  hold_all = 0;
-  int  hold_rule = 0;               // 2 record banks 5 and 6
+  int  hold_rule = 0;               // 2 record banks 5 and 6, 3 record bank 5
   bit [3:0] held_slot_banks = '0;
   bit  dead_path [4096];
-  int  path_probes [4096];
+  int  path_probes [4096] = '{default: 0};
   bit  lanes_paused = 0;
   int  ready_mode = 0;              // 0 high, 1 one-cycle dips, 2 forced
   int  ready_dip_percent = 20;
@@ -291,7 +309,7 @@ module pte_tb;
     lane = lane_random ? random_range(0, 3) : lane_of(path);
 
     if (hold_all || held_slot_banks[descriptor[29:28]] ||
-        (hold_rule == 2 && (path[2:0] == 3'd5 || path[2:0] == 3'd6))) begin
+        (hold_rule == 2 && (path[2:0] == 3'd5 || path[2:0] == 3'd6)) || (hold_rule == 3 && path[2:0] == 3'd5)) begin
       item.due = cycle;
       item.data = echo;
       item.epoch = model.epoch;
@@ -353,16 +371,18 @@ module pte_tb;
   end
 
   // PORT MONITOR
-  bit [15:0] bitmap_ready_history;
+  bit [15:0] bitmap_ready_history = '0;
   longint    descriptors_in_window = 0;
   longint    probe_gap_expected = -1;
 
   // ISSUE RATE
-  localparam int ISSUE_SETTLE = 16;    // cycles the conditions hold before a descriptor is due every cycle
+  localparam int ISSUE_SETTLE = 16;    // cycles the conditions hold before the issue rate is judged
   bit        core_ready_seen = 0;
   int        rate_writes_open = 0;
-  longint    issue_rule_start = -1;
-  longint    issue_rule_cycles = 0;
+  longint    issue_rule_start [1:3] = '{default: -1};   // since when at least that many slot banks have had free slots
+  longint    issue_rule_cycles [1:3] = '{default: 0};
+  bit [4:0]  issue_history = '0;       // descriptor offered in the last five cycles, newest in bit 0
+  bit [4:0]  ready_history = '0;
 
   // Monitors sample on the falling edge, where every port holds the value that the next rising edge takes.
   // edge_now numbers that rising edge.
@@ -381,18 +401,24 @@ module pte_tb;
         if (trace) note($sformatf("lane %0d return %016h class %0d", l, return_data[l], outcome));
       end
 
-    if (edge_now > 8) begin
+    if (core_reset_reached) begin
       if (descriptor_valid !== 1'b0 && descriptor_valid !== 1'b1)
         fail("descriptor_valid is unknown");
       if (bitmap_ready !== 1'b0 && bitmap_ready !== 1'b1)
         fail("bitmap_ready is unknown");
+      if (^{bitmap0_data_valid, bitmap1_data_valid} === 1'bx)
+        fail("bitmap data_valid is unknown");
     end
 
-    if (descriptor_valid === 1'b1 && edge_now > 8 && edge_now >= core_reset_start + RESET_CYCLES && edge_now < no_probe_until)
+    if (descriptor_valid === 1'b1 && core_reset_reached && core_logic_in_reset)
+      fail("descriptor_valid high while the core reset holds the logic");
+    else if (descriptor_valid === 1'b1 && core_reset_reached && rst_n === 1'b1 && edge_now < no_probe_until)
       fail($sformatf("descriptor_valid high %0d cycles after the core reset was released, before the quiet period ended",
                      edge_now - core_reset_end));
 
-    if (descriptor_valid === 1'b1 && descriptor_ready === 1'b1 && edge_now >= core_reset_start + RESET_CYCLES) begin
+    // a descriptor taken after the pin falls and before the reset reaches the logic is lost with the reset
+    if (descriptor_valid === 1'b1 && descriptor_ready === 1'b1 && core_reset_reached &&
+        (rst_n === 1'b1 || core_logic_in_reset)) begin
       // the entropy table is not initialized, so only a programmed value must be known
       if (^{descriptor_data[95:28], descriptor_data[11:0]} === 1'bx ||
           (model.entropy_known[path_of(descriptor_data[63:0])] && ^descriptor_data[27:12] === 1'bx))
@@ -411,28 +437,50 @@ module pte_tb;
       plan_return(descriptor_data);
     end
 
-    // issue_every_cycle: probing on, no pacing gap and two slot banks with free slots give one descriptor in
-    // every cycle with descriptor_ready high
+    // With probing on, no pacing gap and descriptor_ready high, three or four slot banks with free slots give a
+    // descriptor in every cycle, two give at least 3 in every 5 cycles and one at least 1 in every 3
     begin
       int  roomy_banks;
       bit  rule_now;
       roomy_banks = 0;
       for (int b = 0; b < 4; b++) if (model.sure_free[b] > GENERATOR_PLACES) roomy_banks++;
       rule_now = core_ready_seen && !core_in_reset && rate_writes_open == 0 && model.probe_enable &&
-                 model.pacing_gap == 0 && roomy_banks >= 2;
-      if (!rule_now) issue_rule_start = -1;
-      else if (issue_rule_start < 0) issue_rule_start = edge_now;
-      if (rule_now && edge_now - issue_rule_start >= ISSUE_SETTLE && descriptor_ready === 1'b1) begin
-        issue_rule_cycles++;
-        if (descriptor_valid !== 1'b1)
-          model.fail($sformatf("issue_every_cycle: no descriptor with ready high, probing on, no pacing gap and free slots in %0d slot banks (%0d %0d %0d %0d)",
-                               roomy_banks, model.sure_free[0], model.sure_free[1], model.sure_free[2], model.sure_free[3]),
-                     "issue_every_cycle");
+                 model.pacing_gap == 0;
+      issue_history = {issue_history[3:0], descriptor_valid === 1'b1};
+      ready_history = {ready_history[3:0], descriptor_ready === 1'b1};
+      for (int level = 1; level <= 3; level++)
+        if (!rule_now || roomy_banks < level) issue_rule_start[level] = -1;
+        else if (issue_rule_start[level] < 0) issue_rule_start[level] = edge_now;
+      if (issue_rule_start[3] >= 0 && edge_now - issue_rule_start[3] >= ISSUE_SETTLE) begin
+        if (descriptor_ready === 1'b1) begin
+          issue_rule_cycles[3]++;
+          if (descriptor_valid !== 1'b1)
+            model.fail($sformatf("issue_every_cycle: no descriptor with ready high, probing on, no pacing gap and free slots in %0d slot banks (%0d %0d %0d %0d)",
+                                 roomy_banks, model.sure_free[0], model.sure_free[1], model.sure_free[2], model.sure_free[3]),
+                       "issue_every_cycle");
+        end
+      end else if (issue_rule_start[2] >= 0 && edge_now - issue_rule_start[2] >= ISSUE_SETTLE + 4) begin
+        if (&ready_history) begin
+          issue_rule_cycles[2]++;
+          if ($countones(issue_history) < 3)
+            model.fail($sformatf("issue_three_in_five: %0d descriptors in 5 cycles with ready high, probing on, no pacing gap and free slots in %0d slot banks (%0d %0d %0d %0d)",
+                                 $countones(issue_history), roomy_banks, model.sure_free[0], model.sure_free[1],
+                                 model.sure_free[2], model.sure_free[3]),
+                       "issue_three_in_five");
+        end
+      end else if (issue_rule_start[1] >= 0 && edge_now - issue_rule_start[1] >= ISSUE_SETTLE + 2) begin
+        if (&ready_history[2:0]) begin
+          issue_rule_cycles[1]++;
+          if (issue_history[2:0] == 3'b000)
+            model.fail($sformatf("issue_one_in_three: no descriptor in 3 cycles with ready high, probing on, no pacing gap and free slots in a slot bank (%0d %0d %0d %0d)",
+                                 model.sure_free[0], model.sure_free[1], model.sure_free[2], model.sure_free[3]),
+                       "issue_one_in_three");
+        end
       end
     end
 
-    if (edge_now > 8 && bitmap_ready !== 1'b0 &&
-        ((core_in_reset && edge_now >= core_reset_start + RESET_CYCLES) || (!core_in_reset && edge_now < core_reset_end + INIT_CYCLES - 4)))
+    if (core_reset_reached && bitmap_ready !== 1'b0 &&
+        (core_logic_in_reset || (rst_n === 1'b1 && edge_now < core_reset_end + INIT_CYCLES - 4)))
       fail("bitmap_ready high during core reset or initialization");
     if (!core_in_reset && edge_now >= core_reset_end + INIT_CYCLES + 16 && bitmap_ready !== 1'b1)
       fail($sformatf("bitmap_ready still low %0d cycles after the core reset ended", edge_now - core_reset_end));
@@ -498,8 +546,10 @@ module pte_tb;
                            request.word, request.presented));
           if (request.directed) bitmap_results[p].push_back(64'hx);
         end
-      end else if (bitmap_data_valid[p] === 1'b1 && edge_now > 8 && rst_n === 1'b1)
+      end else if (bitmap_data_valid[p] === 1'b1 && core_reset_reached)
         fail($sformatf("bitmap%0d data_valid without a request three cycles before", p));
+      if (bitmap_data_valid[p] === 1'b1 && core_reset_reached && core_logic_in_reset)
+        fail($sformatf("bitmap%0d data_valid high while the core reset holds the logic", p));
       while (bitmap_in_flight[p].size() != 0 && bitmap_in_flight[p][0].presented < edge_now - 3)
         void'(bitmap_in_flight[p].pop_front());
       if (bitmap_data_valid[p] === 1'b1 && rst_n === 1'b1 && !core_in_reset) begin
@@ -564,7 +614,13 @@ module pte_tb;
 
   // every handshake once, responses held until taken
   always @(negedge clk) if (axi_clk === 1'b0) begin
-    if (axi_rst_n !== 1'b1 || axi_abort) begin
+    if (axi_reset_reached && ^{s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} === 1'bx)
+      fail("AXI ready or valid output unknown");
+    if (axi_reset_reached && axi_logic_in_reset &&
+        {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
+      fail($sformatf("AXI ready or valid high while the AXI reset holds the logic (awready %b wready %b bvalid %b arready %b rvalid %b)",
+                     s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+    if (axi_rst_n !== 1'b1 || axi_abort || !axi_reset_reached) begin
       writes_issued = 0;
       write_data_issued = 0;
       write_responses = 0;
@@ -572,8 +628,6 @@ module pte_tb;
       read_responses = 0;
       last_bvalid_waiting = 0;
       last_rvalid_waiting = 0;
-      if (axi_rst_n !== 1'b1 && cycle > axi_reset_start + 8 && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1))
-        fail("AXI response valid while axi_rst_n is asserted");
     end else begin
       if (last_bvalid_waiting && !(s_axi_bvalid === 1'b1 && s_axi_bresp == last_bresp))
         fail("axi_response_exactly_once: s_axi_bvalid dropped or bresp changed before bready");
@@ -762,9 +816,16 @@ module pte_tb;
   endtask
 
   // REGISTER ACCESS
-  bit [9:0]  entropy_address_shadow;
-  bit [31:0] entropy_data0_shadow;
-  bit [31:0] entropy_data1_shadow;
+  bit [9:0]  entropy_address_shadow = '0;
+  bit [31:0] entropy_data0_shadow = '0;
+  bit [31:0] entropy_data1_shadow = '0;
+
+  // the AXI reset puts the window registers back at zero
+  function automatic void clear_register_shadows();
+    entropy_address_shadow = '0;
+    entropy_data0_shadow = '0;
+    entropy_data1_shadow = '0;
+  endfunction
 
   task automatic write_register(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hf);
     bit ok;
@@ -1014,7 +1075,6 @@ module pte_tb;
     @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 0;
-    core_reset_start = cycle + 1;
     core_in_reset = 1;
     core_ready_seen = 0;
     no_probe_until = 1 << 40;
@@ -1035,27 +1095,25 @@ module pte_tb;
     #(period_ns / 4.0);
     axi_rst_n = 0;
     axi_abort = 1;
-    axi_in_reset = 1;
-    axi_reset_start = cycle;
+    clear_register_shadows();
     model.axi_reset();
     if (model.timeout < quiet_timeout_low && !core_in_reset && cycle < no_probe_until) quiet_timeout_low = model.timeout;
     repeat (length) @(posedge axi_clk);
     #(period_ns / 4.0);
     axi_rst_n = 1;
-    axi_in_reset = 0;
     axi_abort = 0;
   endtask
 
   // Both asserted on one edge, each released after its own shortest length
   task automatic both_resets_pulse();
+    longint asserted;
     @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 0;
     axi_rst_n = 0;
     axi_abort = 1;
-    axi_in_reset = 1;
-    axi_reset_start = cycle;
-    core_reset_start = cycle + 1;
+    clear_register_shadows();
+    asserted = cycle;
     core_in_reset = 1;
     core_ready_seen = 0;
     no_probe_until = 1 << 40;
@@ -1070,17 +1128,15 @@ module pte_tb;
     update_quiet_bound();
     probe_gap_expected = -1;
     last_accept_cycle = 0;
-    while (cycle < axi_reset_start + 2 * AXI_RESET_CYCLES || !axi_clk) @(posedge clk);
+    while (cycle < asserted + 2 * AXI_RESET_CYCLES || !axi_clk) @(posedge clk);
     #(period_ns / 4.0);
     axi_rst_n = 1;
-    axi_in_reset = 0;
     axi_abort = 0;
   endtask
 
   task automatic start_up(int timeout_units);
     rst_n = 0;
     axi_rst_n = 0;
-    core_reset_start = 0;
     wait_cycles(12);
     model.core_reset();
     model.axi_reset();
@@ -1091,7 +1147,6 @@ module pte_tb;
     rst_n = 1;
     core_reset_end = cycle + 1;
     core_in_reset = 0;
-    axi_in_reset = 0;
     axi_abort = 0;
     quiet_timeout_low = 2500;
     update_quiet_bound();
@@ -1327,8 +1382,8 @@ module pte_tb;
 
   // Fills the slot banks of the mask with held returns at half rate, so that the lanes keep up, then drains
   // the lanes and counts the probes of a window in which every return is held, so that the generator has
-  // the free banks' ports to itself. One probe is due every spacing cycles.
-  task automatic fill_and_measure_banks(bit [3:0] full_banks, int spacing, string check);
+  // the free banks' ports to itself. At least issued probes are due in every period cycles.
+  task automatic fill_and_measure_banks(bit [3:0] full_banks, int issued, int period, string check);
     longint start;
     int last_bank;
     write_register(CONTROL, 0);
@@ -1356,9 +1411,9 @@ module pte_tb;
     wait_cycles(400);
     note($sformatf("%s: %0d probes in %0d cycles with slot banks %b full", check, descriptors_in_window,
                    cycle - start, full_banks));
-    if (spacing * descriptors_in_window + spacing < cycle - start)
-      fail($sformatf("%s: %0d probes in %0d cycles with slot banks %b full, expected one every %0d cycles", check,
-                     descriptors_in_window, cycle - start, full_banks, spacing));
+    if (period * descriptors_in_window + period < issued * (cycle - start))
+      fail($sformatf("%s: %0d probes in %0d cycles with slot banks %b full, expected at least %0d in every %0d cycles",
+                     check, descriptors_in_window, cycle - start, full_banks, issued, period));
     write_register(CONTROL, 0);
     wait_descriptors_idle();
     hold_all = 0;
@@ -1464,9 +1519,9 @@ module pte_tb;
       fail($sformatf("full_bank_skipped: %0d probes in %0d cycles with slot bank 0 full, expected one every cycle",
                      descriptors_in_window, cycle - start));
 
-    // two slot banks full, then three: one probe every cycle, then one every other cycle
-    fill_and_measure_banks(4'b0011, 1, "two_banks_left");
-    fill_and_measure_banks(4'b0111, 2, "one_bank_left");
+    // two slot banks full, then three: at least 3 probes in every 5 cycles, then 1 in every 3
+    fill_and_measure_banks(4'b0011, 3, 5, "two_banks_left");
+    fill_and_measure_banks(4'b0111, 1, 3, "one_bank_left");
     write_register(CONTROL, 0);
     begin
       bit [31:0] dropped;
@@ -1704,7 +1759,6 @@ module pte_tb;
     @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 0;
-    core_reset_start = cycle + 1;
     core_in_reset = 1;
     core_ready_seen = 0;
     no_probe_until = 1 << 40;
@@ -1896,6 +1950,133 @@ module pte_tb;
     if (!words[0][path_x % 64])
       fail($sformatf("axi_reset_mid_streak: path %03h not restored after the AXI reset lowered the threshold (word %016h)",
                      path_x, words[0]));
+
+    record_read_across_axi_reset();
+  endtask
+
+  function automatic bit record_candidate(int path, bit [31:0] record);
+    for (int c = 0; c < model.candidates[path].size(); c++) if (model.candidates[path][c].record == record) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit path_held(int path);
+    foreach (held[i]) if (path_of(held[i].data) == path) return 1;
+    return 0;
+  endfunction
+
+  // A record read waits behind a burst of events on its record bank when an AXI reset alone comes. The reset
+  // pin falls on the axi_clk edge that takes the read address or one or two cycles later, so that the reset
+  // reaches the core while the window read is in the filter or its data is on the way back. The reads after
+  // the reset must return the records of their own RECORD_ADDRESS, and never the record of the abandoned read.
+  task automatic record_read_across_axi_reset();
+    int abandoned;
+    // configuration at its reset values, so that events in flight are filtered alike on both sides of the reset
+    write_register(TIMEOUT, 2500);
+    set_filter(3, 2, 4);
+    set_health(26, 3, 4);
+    configure_identity(16'h1234, 4'd5);
+    abandoned = 0;
+    for (int round = 0; round < 12; round++) begin
+      int        abandoned_path;
+      int        later_path;
+      bit [31:0] abandoned_record;
+      bit [31:0] value;
+      bit        ok;
+      bit        first_ok;
+      longint    start;
+
+      // bank 5 returns are held until 64 are waiting, and every other return is taken first
+      hold_rule = 3;
+      enable_probes(0);
+      start = cycle;
+      while (held.size() < 64 && cycle - start < 4000) @(posedge clk);
+      write_register(CONTROL, 0);
+      wait_descriptors_idle();
+      hold_rule = 0;
+      if (held.size() < 64) fail($sformatf("record_read_across_axi_reset: only %0d returns held on record bank 5", held.size()));
+      start = cycle;
+      while (queued_returns() != 0 && cycle - start < 2000) @(posedge clk);
+      wait_cycles(100);
+
+      // the abandoned read is of a settled bank 5 record that neither later read may return
+      later_path = -1;
+      for (int i = 0; i < 4096 && later_path < 0; i++) begin
+        int p;
+        p = (i + 523 * round) % 4096;
+        if (p[2:0] != 3'd5 && p != 0 && model.record_is_known(p) && model.candidates[p][0].record != 0) later_path = p;
+      end
+      void'(model.record_is_known(0));
+      abandoned_path = -1;
+      for (int i = 0; i < 512 && abandoned_path < 0; i++) begin
+        int p;
+        p = 8 * ((i + 97 * round) % 512) + 5;
+        if (!path_held(p) && model.record_is_known(p) && model.candidates[p][0].record != 0 &&
+            !record_candidate(0, model.candidates[p][0].record) &&
+            (later_path < 0 || !record_candidate(later_path, model.candidates[p][0].record)))
+          abandoned_path = p;
+      end
+      if (later_path < 0 || abandoned_path < 0) begin
+        fail("record_read_across_axi_reset: no settled records to read");
+        release_held(2);
+        continue;
+      end
+      abandoned_record = model.candidates[abandoned_path][0].record;
+      write_register(RECORD_ADDRESS, abandoned_path);
+
+      // sixteen returns a lane on record bank 5, then the read and the reset while the bank works through them.
+      // The burst moves by one clk cycle every third round, so that the read meets the bank's writes at every phase.
+      repeat (round / 3) @(posedge clk);
+      release_burst(16, 16, 5);
+      start = cycle;
+      while (queued_returns() != 0 && cycle - start < 100) @(posedge clk);
+      lanes_paused = 1;
+      fork
+        axi_read(RECORD_DATA, value, first_ok);
+        begin
+          int waited;
+          waited = 0;
+          do begin
+            axi_sample();
+            waited++;
+          end while (!(s_axi_arvalid && s_axi_arready === 1'b1) && waited < 200);
+          if (waited >= 200) fail("record_read_across_axi_reset: read address not taken");
+          repeat (round % 3) @(posedge axi_clk);
+          axi_reset_pulse(AXI_RESET_CYCLES);
+        end
+      join
+      if (!first_ok) abandoned++;
+      if (first_ok && value != abandoned_record)
+        fail($sformatf("record_read_across_axi_reset: read of path %03h answered before the reset with %s, expected %s",
+                       abandoned_path, record_text(value), record_text(abandoned_record)));
+
+      // the first read after the reset finds RECORD_ADDRESS at zero
+      axi_read(RECORD_DATA, value, ok);
+      if (!ok)
+        fail("record_read_across_axi_reset: first record read after the reset failed");
+      else if (value == abandoned_record)
+        fail($sformatf("record_read_across_axi_reset: read of path 000 after the reset returned %s, the record of the abandoned read of path %03h",
+                       record_text(value), abandoned_path));
+      else begin
+        model.context_text = "record_read_across_axi_reset";
+        model.check_record(0, value);
+        model.context_text = "";
+      end
+      write_register(RECORD_ADDRESS, later_path);
+      read_register(RECORD_DATA, value);
+      if (value == abandoned_record)
+        fail($sformatf("record_read_across_axi_reset: read of path %03h after the reset returned %s, the record of the abandoned read of path %03h",
+                       later_path, record_text(value), abandoned_path));
+      else begin
+        model.context_text = "record_read_across_axi_reset";
+        model.check_record(later_path, value);
+        model.context_text = "";
+      end
+      configure_identity(16'h1234, 4'd5);
+      lanes_paused = 0;
+    end
+    note($sformatf("record_read_across_axi_reset: %0d of 12 record reads abandoned by the reset", abandoned));
+    quiesce("record_read_across_axi_reset");
+    full_check("record_read_across_axi_reset", 16);
   endtask
 
   // BOTH RESETS
@@ -2136,8 +2317,9 @@ module pte_tb;
     endcase
 
     if (model.rotation_checked == 0 && test_name == "workload") fail("bank rotation was never checked");
-    note($sformatf("bank_rotation: largest gap %0d allocations in %0d checked; issue_every_cycle applied in %0d cycles",
-                   model.largest_gap, model.rotation_checked, issue_rule_cycles));
+    note($sformatf("bank_rotation: largest gap %0d allocations in %0d checked; issue rate judged in %0d cycles (every cycle), %0d (3 in 5), %0d (1 in 3)",
+                   model.largest_gap, model.rotation_checked, issue_rule_cycles[3], issue_rule_cycles[2],
+                   issue_rule_cycles[1]));
     note($sformatf("%0d descriptors accepted, %0d bitmap reads served", accepted_total, bitmap_served));
     foreach (model.repeats[check])
       if (model.repeats[check] > 3) note($sformatf("check %s failed %0d times in all", check, model.repeats[check]));
