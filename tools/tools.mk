@@ -30,7 +30,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # SYNTHESIS
-$(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(PROJECT_DIR)/constraints/func.sdc $(TOOLS_DIR)/synth.tcl
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sum
 	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
 	SDC_FILE=$(PROJECT_DIR)/constraints/func.sdc FILTER_PIPES=$(FILTER_PIPES) NUM_CORES=$(THREADS) \
@@ -53,20 +53,36 @@ CTS_SETTINGS = $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/cts_repair.tcl
 FINISH_SETTINGS = $(PROJECT_DIR)/flow/final_report.tcl
 STAMPS = $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place $(FLOW_STAMPS)/cts $(FLOW_STAMPS)/finish
 
-$(FLOW_STAMPS)/floorplan: $(FLOORPLAN_SETTINGS) $(FLOW_RESULTS)/1_2_yosys.v
+# Each stage's inputs are summed, and a sum file is rewritten only when a sum changes, so a stage
+# is redone when its inputs' content changes and not when only their dates do.
+SUM_synth = $(RTL_FILES) $(PROJECT_DIR)/constraints/func.sdc $(TOOLS_DIR)/synth.tcl
+SUM_floorplan = $(FLOORPLAN_SETTINGS)
+SUM_place = $(PLACE_SETTINGS)
+SUM_cts = $(CTS_SETTINGS)
+SUM_finish = $(FINISH_SETTINGS)
+
+$(FLOW_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@cd $(PROJECT_DIR) && sha256sum $(SUM_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(FLOW_STAMPS)/floorplan: $(FLOW_STAMPS)/floorplan.sum $(FLOW_RESULTS)/1_2_yosys.v
 	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
 	$(FLOW) clean_floorplan
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
-$(FLOW_STAMPS)/place: $(PLACE_SETTINGS)
+$(FLOW_STAMPS)/place: $(FLOW_STAMPS)/place.sum
 	$(FLOW) clean_place
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
-$(FLOW_STAMPS)/cts: $(CTS_SETTINGS)
+$(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/cts.sum
 	$(FLOW) clean_cts
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
-$(FLOW_STAMPS)/finish: $(FINISH_SETTINGS)
+$(FLOW_STAMPS)/finish: $(FLOW_STAMPS)/finish.sum
 	$(FLOW) clean_finish
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
