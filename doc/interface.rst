@@ -748,7 +748,9 @@ Resets at the ports
 ===================
 
 A reset reaches the logic at the third rising edge of its own clock after its
-pin falls, and releases it at the third rising edge after its pin rises.
+pin falls, and releases it at the third rising edge after its pin rises. At
+power-up the outputs of each clock domain are undefined until its reset, held
+low from the start, has reached the logic in this way.
 Minimum lengths and the reasons for them are in the specification, section
 *Resets*.
 
