@@ -13,8 +13,7 @@ the floorplan, clocks and budgets in *Path telemetry engine: specification*.
 Outline and pins
 ================
 
-The outline is provisional until RTL freeze, when it is fixed from the
-synthesized cell area. The first floorplan is an L in a 220.32 um square with
+The outline is fixed at RTL freeze. It is an L in a 220.32 um square with
 a 110.16 um square notch at the northeast, so the notch is exactly a quarter
 of the square. The hand-off LEF gives the final outline and every pin
 position.
@@ -157,10 +156,11 @@ Power
 =====
 
 - M8 and M9 carry the block's power straps, and the M9 straps are its supply
-  pins. The chip feeds them at bumps 50 um apart for each net, on the
-  crossings of that net's M8 and M9 straps, with VSS offset 25 um from VDD in
-  both directions, under 16 um pads. The first floorplan has 16 VDD and 12 VSS
-  bumps.
+  pins. The chip feeds them at bumps 50 um apart for each net, on that net's
+  M9 straps, under 16 um pads. The VSS bumps stand at x = 5.08 + 50i and
+  y = 25.58 + 50j um, the VDD bumps at x = 17.58 + 50i and y = 44.58 + 50j um,
+  16 VSS and 14 VDD bumps over the L. Each pad spans two crossings of its
+  net's M8 and M9 straps, and the two nets' pads stay clear of each other.
 - The block draws near 77 mW (47 mW of it in the macros), about 110 mA a net
   at 0.7 V.
 - The block's own static drop is held to 3% of the supply on each net, from
