@@ -135,13 +135,13 @@ check-floorplan:
 pictures: $(PROJECT_DIR)/doc/layout.png $(PROJECT_DIR)/build/pictures/place_congestion.png
 
 $(PROJECT_DIR)/doc/layout.png: $(FLOW_RESULTS)/6_final.def $(PROJECT_DIR)/flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=500 FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit $(PROJECT_DIR)/flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 
 # The placement under a congestion map, from OpenROAD's own global route of the placed DEF.
 $(PROJECT_DIR)/build/pictures/place_congestion.png: $(FLOW_RESULTS)/3_place.def $(PROJECT_DIR)/flow/picture.tcl
 	mkdir -p $(dir $@)
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 PICTURE_CONGESTION=1 FLOW_HOME=$(FLOW_HOME) \
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=500 PICTURE_CONGESTION=1 FLOW_HOME=$(FLOW_HOME) \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(PROJECT_DIR)/flow/picture.tcl > $(FLOW_LOGS)/picture_congestion.log 2>&1
 
 # HAND-OFF VIEWS
