@@ -1,0 +1,96 @@
+====
+Runs
+====
+
+Every layout run that decided something, oldest first. Slack is at the slow corner (SS) in
+functional mode unless a column says otherwise; hold is the worst of all corners. Figures from
+placement use estimated wires and ideal clocks, those from sign-off extracted wires and the built
+tree. All SRAM paths rest on typical-only macro views with the 10% derate, so they are estimates.
+``signoff.csv`` holds the main figures of the last whole run; the sign-off writes it when
+``make signoff SIGNOFF_FLAGS=--record`` runs, and checks later runs against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 9 9 10 9 8 15
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - place-1
+     - placement
+     - -78.8
+     - not kept
+     - not run
+     - not run
+     - not run
+     - 41,403
+     - record banks 0-3 under the upper arm
+   * - place-2
+     - placement
+     - -8.8
+     - not kept
+     - not run
+     - not run
+     - not run
+     - 41,403
+     - record banks in pairs on the south edge
+   * - place-3
+     - placement
+     - -99.6
+     - not kept
+     - not run
+     - not run
+     - not run
+     - 41,403
+     - 220.32 um outline
+   * - place-4
+     - placement
+     - +28.6
+     - 0
+     - +12 (ideal)
+     - not run
+     - not run
+     - 41,403
+     - 52.8% of the L core
+   * - route-4
+     - detailed route, sign-off partial
+     - +70.1
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - not kept
+     - 8,961 um2 of cells, 54.6%
+   * - signoff-1
+     - GDS, whole sign-off
+     - +46.4
+     - 0
+     - -1.07 (FF)
+     - 0
+     - 0
+     - 41,000
+     - see its record
+   * - signoff-2
+     - GDS, whole sign-off
+     - +53.2
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 0
+     - 55,334 placed
+     - 9,083 um2 of cells, 55.5% of the L
+   * - signoff-3
+     - GDS, whole sign-off
+     - +53.2
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 0
+     - 55,334 placed
+     - 9,083 um2 of cells, 55.5% of the L
