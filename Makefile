@@ -9,7 +9,7 @@ include tools/ci.mk
 CONFIG = signoff/pte.toml
 CI_OUT = build/ci
 
-.PHONY: all function early ci
+.PHONY: all function early ci own-checks
 
 # Every result of the A0 layout, from the committed files.
 all: finish views pictures
@@ -17,6 +17,15 @@ all: finish views pictures
 # BENCH, COVERAGE AND MUTANTS
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# THE PROJECT'S OWN CHECKS ON A LAYOUT STAGE
+# Each runs, and the target fails if any of them failed. make signoff runs them on 6_final.
+OWN_CHECKS = equivalence scan-shift four-state targets
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early: place
