@@ -179,7 +179,10 @@ $(VIEWS)/pte_%.lib $(VIEWS)/pte_%.spef: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/pte
 signoff:
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk flow-clean
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk finish views pictures
-	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pte.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pte-a0
+	status=0; \
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pte.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pte-a0 || status=1; \
+	$(MAKE) -C $(PROJECT_DIR) own-checks STAGE=6_final || status=1; \
+	exit $$status
 
 signoff-partial:
 	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pte.toml -j $(THREADS) \
