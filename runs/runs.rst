@@ -94,3 +94,12 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - 0
      - 55,334 placed
      - 9,083 um2 of cells, 55.5% of the L
+   * - signoff-4
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +53.2
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 0
+     - 55,334 placed
+     - as signoff-3

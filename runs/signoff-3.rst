@@ -52,4 +52,19 @@ banks' data pins with 0.5 ps to spare, after the 15 ps repair margin. The projec
 ``signoff/pending``: bitmap0's regfile clock pins arrive 66.9 ps after the clk tree's mean,
 against a 49 ps window.
 
-VERDICT4
+signoff-4, the whole sign-off again on the same build with the allow list restored, gave SIGNOFF
+PASS: 29 checks passed, and frozen, antenna, rebuilt, levels and faults had nothing to judge.
+Its figures equal signoff-3's, and ``record`` held them to ``runs/signoff.csv``. From the end of
+its report::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS pte-a0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The layout's DEF was written again from its database while signoff-4 ran (for the picture), with
+the same content. The project's own target check still misses the clock window at bitmap0, so
+the design is not signed off by the project's rule until that passes too.
