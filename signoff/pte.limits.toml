@@ -88,3 +88,10 @@ min = 1000                     # one probe issued every cycle
 [[goal]]
 figure = "bench_filtered_per_kcycle"
 min = 999                      # one return filtered every cycle; the window holds up to 100 returns in flight at its ends
+
+# OUTLINE
+# Fixed at RTL freeze: the L that the scan netlist, taps and macros fill to 52%. The figure is the
+# bounding box, a 220.32 um square, of which the northeast quarter is the scheduler's notch.
+[[goal]]
+figure = "die_area_um2"
+max = 48541
