@@ -161,8 +161,37 @@ Power
   y = 25.58 + 50j um, the VDD bumps at x = 17.58 + 50i and y = 44.58 + 50j um,
   16 VSS and 14 VDD bumps over the L. Each pad spans two crossings of its
   net's M8 and M9 straps, and the two nets' pads stay clear of each other.
-- The block draws near 77 mW (47 mW of it in the macros), about 110 mA a net
-  at 0.7 V.
+  Our sign-off models each bump as nine points along its strap.
 - The block's own static drop is held to 3% of the supply on each net, from
   the bumps to the cells. The chip's drop up to the bumps adds to it and must
   come out of the chip's own share.
+
+The block draws 117.2 mW at TT (0.7 V), about 167 mA a net, on the
+functional workload (``test=workload``, mode ``func``). The sign-off measured
+it in run ``signoff-4`` on the routed A0 layout. The macros take 104.4 mW of
+it. For each macro the sign-off adds its Liberty internal and leakage power to
+the specification's figure of 3.0 mW for each ``fakeram_256x64``, 2.0 mW for
+each ``fakeram7_256x34`` and 1.5 mW for each ``fakeregfile_64x64``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Power (mW)
+   * - macros, the specification's figures (12 x 3.0, 4 x 2.0, 2 x 1.5)
+     - 47.0
+   * - macros, Liberty internal and leakage power of the 18
+     - 57.4
+   * - sequential cells
+     - 7.0
+   * - clock network
+     - 3.5
+   * - combinational cells
+     - 2.3
+   * - total
+     - 117.2
+
+The figure is an estimate. The macros have typical views only, and the
+activity comes from a simulation without cell delays, so glitch power is left
+out. In the same run the static drop was 2.47% on VDD and 2.82% on VSS.
