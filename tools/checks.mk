@@ -88,3 +88,26 @@ targets-fault:
 	mkdir -p $(CHECKS_OUT)/targets
 	! ( export SLVT_CAP_PCT=5; $(call TARGETS,_slvt5) )
 	grep -q 'MISS: SLVT share' $(CHECKS_OUT)/targets/$(or $(STAGE),4_cts)_slvt5.log
+
+# CELL CLASSES
+# What the flow adds to the synthesized netlist, by class and by unit, in the final database unless
+# STAGE names another. cell-classes-fault must see it fail on a missing database and on cells of no
+# known class (the hold buffers, with their class left out).
+.PHONY: cell-classes cell-classes-fault
+CELL_CLASSES_OUT = $(CHECKS_OUT)/cell_classes
+CELL_CLASSES = SYNTH_NETLIST=$(CHECKS_RESULTS)/1_2_yosys.v $(LAYPNR) -exit $(CHECKS_PROJECT)/checks/cell_classes.tcl
+
+cell-classes:
+	mkdir -p $(CELL_CLASSES_OUT)
+	DATABASE=$(CHECKS_RESULTS)/$(or $(STAGE),6_final).odb OUT_DIR=$(CELL_CLASSES_OUT) $(CELL_CLASSES) \
+		> $(CELL_CLASSES_OUT)/run.log 2>&1 || { tail -n 20 $(CELL_CLASSES_OUT)/run.log; exit 1; }
+	grep -E '^(cells|hold buffers|total|CELL CLASSES) ' $(CELL_CLASSES_OUT)/run.log
+
+cell-classes-fault:
+	mkdir -p $(CELL_CLASSES_OUT)/fault
+	! DATABASE=$(CELL_CLASSES_OUT)/fault/missing.odb OUT_DIR=$(CELL_CLASSES_OUT)/fault $(CELL_CLASSES) \
+		> $(CELL_CLASSES_OUT)/fault/missing.log 2>&1
+	grep 'FAIL: cannot read' $(CELL_CLASSES_OUT)/fault/missing.log
+	! DROP_CLASS=hold DATABASE=$(CHECKS_RESULTS)/6_final.odb OUT_DIR=$(CELL_CLASSES_OUT)/fault $(CELL_CLASSES) \
+		> $(CELL_CLASSES_OUT)/fault/unknown.log 2>&1
+	grep -o 'FAIL: [0-9]* cells of no known class' $(CELL_CLASSES_OUT)/fault/unknown.log
