@@ -101,6 +101,7 @@ unset_timing_derate
 set_propagated_clock [all_clocks]
 
 set sinks [dict create]
+set macro_pins {}
 foreach pin [all_registers -clock_pins] {
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     dict set sinks [get_full_name $pin] $pin
@@ -109,7 +110,9 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach name {clk rclk wclk} {
         if {[$inst findITerm $name] ne "NULL"} {
-            dict set sinks [$inst getName]/$name [get_pins [$inst getName]/$name]
+            set macro_pin [string map {\\ {}} [$inst getName]]/$name
+            dict set sinks $macro_pin [get_pins [$inst getName]/$name]
+            lappend macro_pins $macro_pin
         }
     }
 }
@@ -139,6 +142,19 @@ foreach clock {clk axi_clk} {
         miss [format "clock %s has a sink %.1f ps from its mean, over %.1f ps" $clock $spread $window_ps]
     }
 }
+
+# MACRO CLOCK PINS
+# Each macro's clock pins against the clk tree's mean, for the run record.
+set macro_count 0
+foreach name $macro_pins {
+    set pin [dict get $sinks $name]
+    set arrival [get_property $pin arrival_max_rise]
+    puts [format "  macro %-60s %7.1f ps, %+6.1f ps from the mean" $name $arrival \
+        [expr {$arrival - [dict get $means clk]}]]
+    incr macro_count
+}
+puts "macro clock pins: $macro_count"
+if {$macro_count == 0} { miss "no macro clock pin was found" }
 
 set imbalance [expr {abs([dict get $means clk] - [dict get $means axi_clk])}]
 puts [format "trees: mean insertion delays %.1f ps apart, window %.1f ps" $imbalance $window_ps]

@@ -64,8 +64,9 @@ export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
 
 # CLOCK TREES
-# The hooks take the macros' clock pins off the tree and hang them on it again afterwards, and
-# repair at both corners once the port budgets count from the built tree.
+# The macros' clock pins are sinks of the register tree, which balances them with the registers.
+# The hooks delay the AXI tree to the core clock's mean, and repair at both corners once the port
+# budgets count from the built tree.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -7,17 +7,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, M5 and M6 straps at the platform's 5.4 um, and M7 straps every 6.25 um for
 # each net, so that every macro has both nets above it on M7 (M6 and M8 both run along x). A
-# mesh of the widest M8 and M9 straps spreads the current of the bumps (50 um apart for each
-# net) over the die: M9 under the bumps every 25 um, M8 every 12.5 um for each net. The
-# block's pins are the M9 straps.
+# mesh of M8 and M9 straps spreads the current of the bumps (50 um apart for each net) over the
+# die: 4 um M9 straps under the bumps every 25 um, and 2 um M8 straps every 6.25 um for each
+# net. The block's pins are the M9 straps.
+# The regfile under the notch's corner lies east of the last VSS strap on M9 and draws its
+# current along M8 and then down M9 to the bump below it, so M8 and M9 carry no signals and are
+# made as dense and as wide as their vias allow.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.581 -pitch 6.25 -offset 2.5
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 10.5 -pitch 25.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 8.5 -pitch 25.0 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
