@@ -49,7 +49,7 @@ synth: $(FLOW_RESULTS)/1_2_yosys.v
 FLOORPLAN_SETTINGS = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/pins.tcl $(PROJECT_DIR)/flow/macros.tcl \
 	$(PROJECT_DIR)/flow/pdn.tcl $(PROJECT_DIR)/flow/scan_swap.tcl $(PROJECT_DIR)/constraints/func.sdc
 PLACE_SETTINGS = $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/flow/place_repair.tcl $(TOOLS_DIR)/laypnr_place.tcl
-CTS_SETTINGS = $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/cts_repair.tcl
+CTS_SETTINGS = $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/cts_repair.tcl $(PROJECT_DIR)/flow/scan_reorder.tcl
 FINISH_SETTINGS = $(PROJECT_DIR)/flow/final_report.tcl
 STAMPS = $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place $(FLOW_STAMPS)/cts $(FLOW_STAMPS)/finish
 
