@@ -1,6 +1,5 @@
 include = ["signoff/pte.limits.toml", "signoff/$variant.toml"]
 name = "pte-$variant"
-design = "design.json"
 patience = 2                   # the clock audit alone took 20 minutes at 60,000 cells
 
 [vars]
@@ -18,15 +17,6 @@ model = ["rtl/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # SCAN
 [[inserted]]
