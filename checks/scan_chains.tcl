@@ -18,10 +18,10 @@ proc links_of {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI"} {
                 lappend found [list flop $inst $inversions]
-            } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
+            } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL"} {
-                    lappend queue [list $out [expr {$inversions + [string match INV* $master]}]]
+                    lappend queue [list $out [expr {$inversions + [regexp {^(INV|CKINV)} $master]}]]
                 }
             }
         }

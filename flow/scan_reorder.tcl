@@ -24,7 +24,7 @@ proc next_flop {net} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return $inst }
-            if {[regexp {^(BUF|HB|INV)} $master]} {
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                 lappend ::chain_cells [$inst getName]
                 lappend queue [[$inst findITerm Y] getNet]
             }
