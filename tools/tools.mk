@@ -144,41 +144,13 @@ $(PROJECT_DIR)/build/pictures/place_congestion.png: $(FLOW_RESULTS)/3_place.def 
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=500 PICTURE_CONGESTION=1 FLOW_HOME=$(FLOW_HOME) \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(PROJECT_DIR)/flow/picture.tcl > $(FLOW_LOGS)/picture_congestion.log 2>&1
 
-# HAND-OFF VIEWS
-# Liberty is written one corner a session, since several loaded corners mix their clock-to-output
-# times, and from the constraints without the ports' driving cell, which every arc would count.
-.PHONY: views
-views: $(VIEWS)/pte.gds $(VIEWS)/pte.lef $(VIEWS)/pte.v $(VIEWS)/pte_func.sdc $(VIEWS)/pte_shift.sdc \
-	$(VIEWS)/pte_slow.lib $(VIEWS)/pte_fast.lib $(VIEWS)/pte_slow.spef $(VIEWS)/pte_fast.spef
-
-$(VIEWS)/pte.gds: $(FLOW_RESULTS)/6_final.gds
-	mkdir -p $(VIEWS) && cp $< $@
-
-$(VIEWS)/pte.v: $(FLOW_RESULTS)/6_final.v
-	mkdir -p $(VIEWS) && cp $< $@
-
-$(VIEWS)/pte_%.sdc: $(PROJECT_DIR)/constraints/%.sdc
-	mkdir -p $(VIEWS) && cp $< $@
-
-$(VIEWS)/pte_timing.sdc: $(PROJECT_DIR)/constraints/func.sdc
-	mkdir -p $(VIEWS) && grep -v '^set_driving_cell' $< > $@
-
-$(VIEWS)/pte.lef: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/views.tcl
-	mkdir -p $(VIEWS)
-	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=view_lef VIEW=lef VIEWS_DIR=$(VIEWS)
-
-$(VIEWS)/pte_%.lib $(VIEWS)/pte_%.spef: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/pte_timing.sdc $(PROJECT_DIR)/flow/views.tcl
-	mkdir -p $(VIEWS)
-	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=view_$* \
-		VIEW=timing VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/pte_timing.sdc
-
 # SIGN-OFF
 # The whole flow from a clean build, then every check. signoff-partial runs the quick checks on
 # the layout as it stands.
 .PHONY: signoff signoff-partial
 signoff:
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk flow-clean
-	$(MAKE) -f $(TOOLS_DIR)/tools.mk finish views pictures
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk -f $(TOOLS_DIR)/views.mk finish views pictures
 	status=0; \
 	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pte.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pte-a0 || status=1; \
 	$(MAKE) -C $(PROJECT_DIR) own-checks STAGE=6_final || status=1; \
