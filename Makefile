@@ -1,7 +1,9 @@
 SHELL := /bin/bash
+.DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/views.mk
 -include tools/checks.mk
 include tools/ci.mk
 -include model/model.mk

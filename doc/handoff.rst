@@ -1,0 +1,210 @@
+======================================
+Path telemetry engine: hand-off views
+======================================
+
+The engine goes to chip integration as one hard block with an L-shaped outline, in two
+speed grades: A0 with a 980 ps core clock and B0 with 943 ps. Each grade's views are made from
+its own final layout, A0's by ``make views`` and B0's by ``make views-b0``, into
+``build/views/a0`` and ``build/views/b0``. The text views that a chip team reads are committed
+under ``views/a0`` and ``views/b0``, and the sign-off compares them with the ones just built.
+After a new layout, ``make views-update`` (``views-update-b0``) copies them there. The GDS,
+netlist and parasitics are built and not committed. ``pte.sha256`` beside them holds their
+SHA-256 sums, which the run record quotes.
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - File
+     - Contents
+     - Kept
+   * - ``pte.lef``
+     - Abstract: outline, 684 signal pins, the VDD and VSS straps as pins, obstructions
+     - committed
+   * - ``pte_ss.lib``, ``pte_tt.lib``, ``pte_ff.lib``
+     - Timing model of the block at each corner, in functional mode
+     - committed
+   * - ``pte_func.sdc``, ``pte_shift.sdc``
+     - Constraints of each mode, as the timer reads them on the final layout
+     - committed
+   * - ``pte_scan_chains.txt``
+     - The scan chains and every flop of each in shift order
+     - committed
+   * - ``pte.gds``
+     - Final layout
+     - built
+   * - ``pte.v``
+     - Final netlist, without fill, tap and decap cells
+     - built
+   * - ``pte_ss.spef``, ``pte_tt.spef``, ``pte_ff.spef``
+     - Parasitics of the final layout, extracted in each corner's session
+     - built
+
+Every committed view says in its first line which make target wrote it. The views are the same
+byte for byte when they are built again from the same layout, in any folder.
+
+Which layout made them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Grade
+     - Layout (run in ``runs/``)
+     - Views
+     - Checked by
+   * - A0
+     - *run*
+     - ``make views`` at commit *commit*
+     - ``make views-check``
+   * - B0
+     - *run*
+     - ``make views-b0`` at commit *commit*
+     - ``make views-check-b0``
+
+Abstract
+--------
+
+``SIZE`` is the bounding box, 220.32 x 220.32 um, because the kit's technology LEF defines no
+OVERLAP layer. The L is given by the obstructions instead: M1 to M7 are obstructed over the L
+(a polygon with corners at (0, 0), (0, 220.32), (110.16, 220.32), (110.16, 110.16),
+(220.32, 110.16) and (220.32, 0) um), and no layer is obstructed in the notch. The signal pins
+are on M4 (358, west edge and the notch's vertical edge) and M5 (326, south edge and the notch's
+horizontal edge). VDD and VSS are pins with ``USE POWER`` and ``USE GROUND`` whose shapes are
+the block's 2 um straps: 17 (VDD) and 18 (VSS) on M8, and 9 of each on M9. M8 and M9 hold
+nothing else.
+
+The layout tool's own abstract obstructs every layer over the whole bounding box, the notch
+included, and gives the supply pins only their M9 straps. ``flow/views.py`` writes the
+obstructions and the supply pins again from the layout database.
+
+Timing models
+-------------
+
+Each corner is written in a session of its own with that corner's libraries alone, because
+several corners loaded together mix their clock-to-output times. The models come from the
+functional constraints without the ports' driving cell, which would otherwise be counted into
+every arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Corner
+     - Conditions
+     - Cell libraries
+   * - SS
+     - 0.63 V, 100 C
+     - the kit's SS NLDM libraries of LVT, RVT and SLVT
+   * - TT
+     - 0.70 V, 25 C
+     - the kit's TT NLDM libraries of LVT, RVT and SLVT
+   * - FF
+     - 0.77 V, 0 C
+     - the kit's FF NLDM libraries of LVT, RVT and SLVT
+
+The SRAM macros have typical Liberty views only, which every corner loads. At SS and FF their
+delays are therefore the typical ones with the 10% derate of our constraints, and every figure
+that rests on an SRAM path is an estimate. Every port is registered next to its pin, so the port
+arcs of the models pass through no macro, but the minimum period, which covers the internal
+paths, can rest on one.
+
+The input setup and hold tables carry the derates of the functional SDC (5% on cells and nets,
+10% on the SRAMs). An SS model written without the derates differed from ours in those tables,
+the pulse widths and the minimum period only, so the clock-to-output arcs and the clock tree
+delays (``max_clock_tree_path``, ``min_clock_tree_path``) carry no derate.
+
+Constraints
+-----------
+
+``pte_func.sdc`` and ``pte_shift.sdc`` are written by the timer from ``constraints/func.sdc`` and
+``constraints/shift.sdc`` as read on the final layout at SS, with the clocks propagated. Our port
+budgets count from the mean clock arrival at the registers, which the written file states as a
+``-reference_pin`` on a register's clock pin, so the file needs no script of ours. B0's
+functional SDC has the 943 ps period and its budgets.
+
+Scan chains
+-----------
+
+``pte_scan_chains.txt`` has a ``chain`` line for each of the 16 chains (scan input, scan output,
+number of flops, and 1 where ``scan_out`` carries the complement of the data shifted in), then a
+``flop`` line for each flop with its chain, its position counted from ``scan_in``, its instance
+name as in the netlist and its cell. The chains are traced through the final layout by
+``checks/scan_chains.tcl``.
+
+Parasitics
+----------
+
+ASAP7 has one set of extraction rules. Each corner's session extracts the layout for its own
+model, and the three SPEF files of A0 differ in 159 to 372 of 2.4 million lines, in the last
+digits of a value or the splitting of a net.
+
+Checks
+======
+
+``make views-check`` (``views-check-b0``) reads the views back with the open tools:
+
+- OpenROAD reads ``pte.lef``: one pin for every port of the netlist with its direction, signal
+  pins on M1 to M7, VDD and VSS with ``USE POWER`` and ``USE GROUND`` on M8 and M9, no shape
+  outside the final DEF's outline, and M1 to M7 obstructed over all of it.
+- OpenSTA reads each model: one pin for every port with its direction, and the worst
+  clock-to-output, which must fall from SS to TT to FF.
+- OpenSTA reads each SDC on the netlist, and a name that matches nothing fails.
+
+``make views-check-faults`` sees the check fail on a pin taken out of the abstract, on the layout
+tool's own abstract, on a pin taken out of the SS model, on the SS model standing in for FF, and
+on a register pin renamed in the functional SDC.
+
+On the A0 layout of the table above, the check gave 684 pins for 684 ports in the abstract and
+in each model, and a worst clock-to-output of 636.2 ps at SS, 448.2 ps at TT and 340.5 ps at FF
+(``bitmap_ready`` at SS).
+
+Integration rules
+=================
+
+The chip provides what *Path telemetry engine: integration notes* asks for. In short:
+
+- Clocks (section *Clocks*). ``axi_clk`` runs at half the frequency of ``clk`` with its rising
+  edges on every other rising edge of ``clk``, and the two ports are at most 10 ps apart at
+  every corner. Both clocks run while either reset is asserted. In scan shift both ports carry
+  the 100 MHz shift clock.
+- Resets (section *Resets*). ``rst_n`` and ``axi_rst_n`` are active low and asynchronous, each
+  held for at least 4 cycles of its own clock. No order is needed between them.
+- Ports (sections *Outline and pins* and *Port budgets*). Each interface keeps to its budget in
+  *Path telemetry engine: specification*, section *Port budgets*. The scheduler abuts both edges
+  of the notch, and the chip routes no wire across the block.
+- Power (section *Power*). The M9 straps are the supply pins, fed at bumps 50 um apart for each
+  net at the positions given there. The block's own static drop is held to 3% of the supply, and
+  the chip's drop up to the bumps comes out of the chip's share.
+- Scan (section *Scan*). ``scan_enable`` is 0 in functional mode.
+
+Open items
+==========
+
+The views are of the layout as it stands, and what it still misses is listed in
+``signoff/pending``. At the time of writing that is one row: bitmap0's regfile clock pins arrive
+66.9 ps after the mean insertion delay of the ``clk`` tree at SS, against the specification's
+window of 49 ps. The A0 layout is not yet signed off by the project's rule. B0's layout is
+made later by its ECO script, and its views are built from it then.
+
+What the chip team checks
+=========================
+
+- Its placer must accept the scheduler inside our bounding box. The notch is free on every layer,
+  but a tool that reads ``SIZE`` alone sees an overlap, so the chip gives it the L above (an
+  OVERLAP layer in its technology LEF, or a placement that it checks by hand).
+- The scheduler's pins line up with ours on the notch's edges, where ours stand 0.096 um back
+  from the edge.
+- Nothing of the chip is routed over the block. The abstract obstructs M1 to M7 only, and M8 and
+  M9 carry our straps, so the chip keeps its own routing off those layers above the block.
+- The models carry no derate on clock-to-output and clock tree delays, so the chip applies its own
+  on-chip variation to the block's arcs. Each corner's model is used alone, and the chip's own
+  drivers of our inputs are counted at the top.
+- Hold at our interfaces is checked at FF, with our clock tree delays from the models and the
+  port skew of at most 10 ps between ``clk`` and ``axi_clk``.
+- Flat timing, where the chip runs it, uses ``pte.v``, the SPEF of the same corner and our SDC of
+  the mode, with the same cell libraries as the models.
+- The static drop from the bumps down to our straps stays within the chip's share.
