@@ -103,3 +103,12 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - 0
      - 55,334 placed
      - as signoff-3
+   * - signoff-5
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +40.6
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 49,850 placed
+     - 8,621 um2 of cells, macros balanced on the tree
