@@ -169,6 +169,19 @@ model-mutants``, each of which must fail with its own error.
        budget).
      - ``test=slot_races`` (windows ``two_banks_left`` and
        ``one_bank_left``)
+   * - DR-15
+     - medium
+     - The plan did not say in which order the crossbar takes the events
+       of several sources for one filter. With a pointer that stays on
+       lane 1 after lane 1's own grants, lane 1 flooding record bank 0
+       holds back every event of lane 2 for as long as it has one. Lane 2
+       then drops returns although it sends only one in five cycles, and
+       each dropped return is later charged to its path as a loss.
+     - Round robin over the four lanes and the scanner, from the source
+       after the one granted last. A source with an event waiting is
+       granted before any other source is granted twice, and a lane that
+       sends a filter no more than its share never drops a return.
+     - ``test=same_bank`` (check ``lane_wait_bound``)
 
 In the RTL a record write comes two cycles after its read, not three as in
 the case of DR-4. Same-bank events issued 1, 2 and 3 cycles apart still cover
@@ -186,3 +199,132 @@ budgets, the lane queue depth for a burst of 16 returns on all lanes, the
 bitmap read latency, and the record, entropy and bitmap mappings over 4,096
 paths. Static IR drop was not computed, because the plan gives no strap
 widths, and it is judged at the first power grid.
+
+Mutants that survived the sign-off
+==================================
+
+The mutants check of signoff-5 caught 28 of 30 mutants over all modules and
+17 of 20 in control logic. Each survivor got a better test where a port can
+show its change. Where none can, the reasoning stands below. The numbers are
+those of the sign-off's draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 32 26
+
+   * - Mutant
+     - Change
+     - Seen at the ports
+     - Covered by
+   * - 11
+     - In the arbiter for filter 0, bit 0 of the next round-robin pointer
+       is inverted when the filter has a credit and the grant goes to none
+       of the three sources from the pointer on.
+     - Yes. While lanes 1 and 2 both send events to filter 0, lane 1 keeps
+       the grant and lane 2 is never served (DR-15).
+     - ``test=same_bank``, check ``lane_wait_bound``
+   * - 22
+     - The core bridge's ``record_owed`` never rises.
+     - No, see *Record read owed after an AXI reset*.
+     - the reasoning below
+   * - 94
+     - The register block raises ``s_axi_arready`` in every idle cycle
+       instead of every other one, and also in the cycle after it has taken
+       a read address.
+     - Yes. ``s_axi_arready`` is high while a read waits for its response,
+       so a master that raises ``s_axi_arvalid`` again has a second read
+       taken, against one read at a time.
+     - every run with an AXI read, check ``one_read_at_a_time``
+   * - 98
+     - Record bank 0 of filter 0 is enabled in every cycle.
+     - No, see *Idle reads and idle clocks*.
+     - the reasoning below
+   * - 105
+     - The clock gate of counter 5 (``returns_good``) is always open.
+     - No, see *Idle reads and idle clocks*.
+     - the reasoning below
+
+The bench checks the same rule for writes: ``s_axi_awready`` and
+``s_axi_wready`` stay low while a write whose address or data they took
+waits for its response.
+
+With these checks, the sign-off's function checks (``--only
+lock,design,bench,coverage,mutants``, run function-1) caught 29 of 30
+mutants over all modules and 18 of 20 in control logic, on the same draw.
+Mutant 11 failed ``test=same_bank`` and mutant 94 ``test=core_reset``.
+Mutants 22, 98 and 105 survive, and coverage stayed at 100% of lines and
+branches.
+
+Record read owed after an AXI reset
+-----------------------------------
+
+``record_owed`` holds back a new read while the record window still owes the
+data of a read that it accepted. In normal operation it changes nothing,
+because ``record_busy`` rises with the request and falls at the same edge as
+``record_owed``, and a busy bridge takes no read anyway. Only an AXI reset
+alone clears ``record_busy`` and leaves ``record_owed``. We show that the
+owed data then always comes back before the bridge can take any new read, so
+``record_owed`` is never high in a cycle in which it would stop one. Edges
+are ``clk`` edges unless named otherwise.
+
+- The window accepts the read at edge A, in a cycle in which the bridge
+  drives ``record_read_valid``. The AXI reset clears that valid at every
+  edge at which the bridge sees the reset, so A is no later than the first
+  such edge, and so no later than the last ``axi_clk`` edge of the reset
+  (edge X).
+- The filter that owns the bank starts the read in the first cycle in which
+  the bank is not written. From the cycle after A the waiting read holds
+  back new events for its bank, so only the two events already in the
+  update and write stages can write it, and the read starts by the cycle
+  after edge A + 2. Its data reaches the bridge in the cycle after
+  A + 4, and ``record_owed`` falls at edge A + 5 at the latest.
+- Every new read, of a record or of a counter, needs a new read address on
+  the AXI side. The register block comes out of the reset with
+  ``s_axi_arready`` low and raises it at the first ``axi_clk`` edge after X,
+  takes the address at the second at the earliest and raises the core
+  request at the third, edge X + 6. The bridge can take that request in the
+  cycle after X + 6 at the earliest.
+
+Since A is no later than X, ``record_owed`` has fallen at least one cycle
+before the first cycle in which a new read could be taken. The bound holds
+for a reset of any length and at any phase of the read, so no input sequence
+can show the stuck ``record_owed``. ``test=axi_reset`` reaches this case
+(``record_read_across_axi_reset`` drops the reset pin at the ``axi_clk``
+edge that takes the read address or one or two cycles later, during a burst
+on the record's bank), and its reads after the reset return their own
+records. We did not
+prove the argument with a tool. The filter pipeline model does not hold the
+bridge or the AXI side, so it cannot check it.
+
+Idle reads and idle clocks
+--------------------------
+
+Mutant 98 ties the event term of record bank 0's enable to 1. In a cycle
+with initialization or a write the macro's pins are as before, because the
+write pin is unchanged. In a cycle with a window read or an event read the
+address is as before. Only in a cycle with no access does the bank now read,
+at the word that the head of the crossbar queue names. Every user of the
+bank's output takes it in the cycle right after its own read: the update
+stage selects the bank output only in the cycle after the event's read, and
+forwarded events take a register instead, while the window takes the output
+in the cycle after the window read. An extra read changes the output only
+after its own edge, and no user looks at the output again before its next
+own read. No output of the block changes, only the macro's read power.
+
+Mutant 105 opens the clock gate of counter 5 in every cycle. The counter
+takes zero on a reset or a clear and its value plus the increment otherwise,
+and the gate used to open exactly for a reset, a clear or a nonzero
+increment. Every extra edge therefore comes with a zero increment and
+stores the value that the counter already holds. The sequence of counts,
+and every counter read, is unchanged, and only the clock power of the
+counter's 32 flops grows.
+
+No port shows either mutant. A white-box assertion on the macro enable or
+on the gate enable would, but the sign-off's bench may not reach inside the
+design (its design check counts such places and allows none), and the
+mutants check runs the bench on a flat netlist in which the RTL's
+hierarchical names do not exist. The bench therefore has no such assertion,
+and both mutants stay as survivors. The sign-off's rule that sets aside a
+change of a RAM's pins while idle describes mutant 98, but neither signoff-5
+nor function-1 applied it. The sign-off's proof that a power-saving enable
+changes no output did not finish for either mutant within its time limit.

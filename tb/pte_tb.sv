@@ -239,7 +239,7 @@ module pte_tb;
   int  foreign_percent = 0;
   int  corrupt_percent = 0;
   bit  hold_all = 0;
-  int  hold_rule = 0;               // 2 record banks 5 and 6, 3 record bank 5
+  int  hold_rule = 0;               // 2 record banks 5 and 6, 3 record bank 5, 4 record bank 0
   bit [3:0] held_slot_banks = '0;
   bit  dead_path [4096];
   int  path_probes [4096] = '{default: 0};
@@ -309,7 +309,8 @@ module pte_tb;
     lane = lane_random ? random_range(0, 3) : lane_of(path);
 
     if (hold_all || held_slot_banks[descriptor[29:28]] ||
-        (hold_rule == 2 && (path[2:0] == 3'd5 || path[2:0] == 3'd6)) || (hold_rule == 3 && path[2:0] == 3'd5)) begin
+        (hold_rule == 2 && (path[2:0] == 3'd5 || path[2:0] == 3'd6)) || (hold_rule == 3 && path[2:0] == 3'd5) ||
+        (hold_rule == 4 && path[2:0] == 3'd0)) begin
       item.due = cycle;
       item.data = echo;
       item.epoch = model.epoch;
@@ -634,6 +635,15 @@ module pte_tb;
       if (last_rvalid_waiting && !(s_axi_rvalid === 1'b1 && s_axi_rdata == last_rdata && s_axi_rresp == last_rresp))
         fail($sformatf("axi_response_exactly_once: s_axi_rvalid dropped or rdata changed before rready (held %08h, now %08h valid %b)", last_rdata,
                        s_axi_rdata, s_axi_rvalid));
+
+      // One read and one write at a time. A master may raise its valid in any cycle, so a ready
+      // that is high while a transfer of its channel waits for its response would take a second one.
+      if (reads_issued > read_responses && s_axi_arready !== 1'b0)
+        fail("one_read_at_a_time: s_axi_arready high while a read waits for its response");
+      if (writes_issued > write_responses && s_axi_awready !== 1'b0)
+        fail("one_write_at_a_time: s_axi_awready high while a write waits for its response");
+      if (write_data_issued > write_responses && s_axi_wready !== 1'b0)
+        fail("one_write_at_a_time: s_axi_wready high while a write waits for its response");
       if (s_axi_awvalid && s_axi_awready === 1'b1) writes_issued++;
       if (s_axi_wvalid && s_axi_wready === 1'b1) write_data_issued++;
       if (s_axi_arvalid && s_axi_arready === 1'b1) reads_issued++;
@@ -1752,6 +1762,68 @@ module pte_tb;
       check_record(d * 16 + 14, "same_bank halves");
       check_record(d * 16 + 5, "same_bank run");
     end
+
+    lane_wait_bound();
+  endtask
+
+  // One lane floods record bank 0 at one return a cycle, twice what a run on one bank takes, while the
+  // next lane sends one return every five cycles. The crossbar takes the two lanes' events for the
+  // filter in turn, so the slow lane gets one event in every four cycles and must never drop a return.
+  // The flooding lane's returns beyond its queue may drop.
+  localparam int FLOOD_RETURNS = 140;
+  localparam int SHARE_RETURNS = 32;
+  localparam int SHARE_SPACING = 5;
+
+  task automatic lane_wait_bound();
+    longint start;
+    hold_rule = 4;
+    enable_probes(0);
+    start = cycle;
+    while (held.size() < 4 * (FLOOD_RETURNS + SHARE_RETURNS) && model.outstanding < 1000 && cycle - start < 12000)
+      @(posedge clk);
+    write_register(CONTROL, 0);
+    wait_descriptors_idle();
+    hold_rule = 0;
+    if (held.size() < 4 * (FLOOD_RETURNS + SHARE_RETURNS))
+      fail($sformatf("lane_wait_bound: only %0d returns held on record bank 0", held.size()));
+    start = cycle;
+    while (queued_returns() != 0 && cycle - start < 2000) @(posedge clk);
+    wait_cycles(100);
+
+    for (int flood = 0; flood < 4 && held.size() >= FLOOD_RETURNS + SHARE_RETURNS; flood++) begin
+      int        share;
+      bit [11:0] share_paths [$];
+      longint    due;
+      share = (flood + 1) % 4;
+      due = cycle + 4;
+      for (int i = 0; i < FLOOD_RETURNS; i++) begin
+        return_item_t item;
+        item = held.pop_front();
+        schedule_return(flood, due + i, item.data, 1, item.epoch);
+      end
+      for (int i = 0; i < SHARE_RETURNS; i++) begin
+        return_item_t item;
+        item = held.pop_front();
+        schedule_return(share, due + SHARE_SPACING * i, item.data, 0, item.epoch);
+        if (!(path_of(item.data) inside {share_paths})) share_paths.push_back(path_of(item.data));
+      end
+      start = cycle;
+      while (queued_returns() != 0 && cycle - start < 1000) @(posedge clk);
+      // the flooding lane's queue drains at one event every two cycles
+      wait_cycles(200);
+      foreach (share_paths[i])
+        check_record(share_paths[i], $sformatf("lane_wait_bound: lane %0d flooding, lane %0d at one return in %0d cycles",
+                                                flood, share, SHARE_SPACING));
+    end
+
+    // the flooding lanes' dropped returns are charged once the timeout has passed
+    release_held(2);
+    start = cycle;
+    while (queued_returns() != 0 && cycle - start < 4000) @(posedge clk);
+    wait_cycles(200);
+    write_register(TIMEOUT, 500);
+    quiesce("lane_wait_bound");
+    full_check("lane_wait_bound", 0);
   endtask
 
   // AXI PHASE
