@@ -8,7 +8,7 @@ CHECKS_STAGE = $(or $(STAGE),3_place)
 LAYPNR ?= /usr/local/bin/laypnr
 POPPY ?= poppy
 
-.PHONY: equivalence equivalence-synth scan-shift scan-shift-faults four-state four-state-fault targets targets-fault
+.PHONY: equivalence equivalence-synth equivalence-fault scan-shift scan-shift-faults four-state four-state-fault targets targets-fault
 
 # NETLISTS AND CHAINS FROM THE LAYOUT DATABASE
 $(CHECKS_OUT)/%.v: $(CHECKS_RESULTS)/%.odb $(CHECKS_TOOLS)/write_netlist.tcl
@@ -27,6 +27,24 @@ equivalence: $(CHECKS_OUT)/$(CHECKS_STAGE).v
 
 equivalence-synth:
 	$(CHECKS_TOOLS)/equivalence.sh synth $(CHECKS_RESULTS)/1_2_yosys.v
+
+# eqcheck must find a difference at the port in a copy of the netlist in which one input of the gate
+# that feeds the register of s_axi_awready is inverted. A pass, an undecided search (exit 2) or a
+# crash fails the target.
+EQUIVALENCE_FAULT = $(CHECKS_OUT)/equivalence_fault
+EQUIVALENCE_FAULT_PORT = s_axi_awready
+
+equivalence-fault: $(CHECKS_OUT)/$(CHECKS_STAGE).v
+	mkdir -p $(EQUIVALENCE_FAULT)
+	python3 $(CHECKS_PROJECT)/tests/plant_netlist_fault.py $< $(EQUIVALENCE_FAULT)/$(CHECKS_STAGE).v \
+		$(EQUIVALENCE_FAULT_PORT) > $(EQUIVALENCE_FAULT)/planted.txt
+	cat $(EQUIVALENCE_FAULT)/planted.txt
+	status=0; EQUIVALENCE_WORK=$(EQUIVALENCE_FAULT)/work $(CHECKS_TOOLS)/equivalence.sh fault \
+		$(EQUIVALENCE_FAULT)/$(CHECKS_STAGE).v > $(EQUIVALENCE_FAULT)/run.log 2>&1 || status=$$?; \
+	tail -n 2 $(EQUIVALENCE_FAULT)/run.log; test $$status -eq 1
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIVALENCE_FAULT)/work/eqcheck.log
+	grep 'Found difference for PO: $(EQUIVALENCE_FAULT_PORT) ' $(EQUIVALENCE_FAULT)/work/eqcheck.log
+	grep -o '"why": *"[^"]*"' $(EQUIVALENCE_FAULT)/work/report.json
 
 # SCAN SHIFT
 scan-shift: $(CHECKS_OUT)/$(CHECKS_STAGE).v $(CHECKS_OUT)/$(CHECKS_STAGE)_chains.txt

@@ -12,8 +12,8 @@ lib_dir=/opt/orfs/flow/platforms/asap7/lib/NLDM
 threads=${THREADS:-4}
 
 # eqcheck refuses a path through a link (build/ is one) and inputs in its own folder, so it runs in
-# the real folder with its inputs one level down.
-work=$(realpath -m "$project/build")/equivalence/$name
+# the real folder with its inputs one level down. EQUIVALENCE_WORK names another folder for it.
+work=$(realpath -m "${EQUIVALENCE_WORK:-$project/build/equivalence/$name}")
 rm -rf "$work"
 mkdir -p "$work/in"
 cd "$work"
@@ -74,7 +74,8 @@ EOF
 
 # PROOF
 # Only exit 0 is a proof. An undecided search (2) fails like a difference: a gate changed on
-# purpose in a copy of the netlist was seen to end that way, with no trace, after 40 minutes.
+# purpose beside an entropy RAM was seen to end that way, with no trace, after 40 minutes. The
+# fault of make equivalence-fault, next to an AXI output register, is refuted in about 2 minutes.
 status=0
 eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
 grep -h 'Verdict' eqcheck.log || tail -n 5 eqcheck.out
