@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/views.mk
+include tools/eco.mk
 -include tools/checks.mk
 include tools/ci.mk
 -include model/model.mk
@@ -11,7 +12,7 @@ include tools/ci.mk
 CONFIG = signoff/pte.toml
 CI_OUT = build/ci
 
-.PHONY: all function early ci own-checks
+.PHONY: all function early ci own-checks own-checks-b0
 
 # Every result of the A0 layout, from the committed files.
 all: finish views pictures
@@ -28,6 +29,18 @@ own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# THE OWN CHECKS ON B0
+# The final B0 netlist against the RTL, its scan chains and its targets. B0 has no floorplan of its
+# own, so the targets read its final database alone.
+OWN_CHECKS_B0 = equivalence scan-shift targets
+B0_CHECKS = STAGE=6_final CHECKS_RESULTS=$(B0_DIR) CHECKS_OUT=$(CURDIR)/build/checks/b0 TARGET_STAGES=6_final \
+	EQUIVALENCE_WORK=$(CURDIR)/build/equivalence/b0
+
+own-checks-b0:
+	@failed=""; \
+	for check in $(OWN_CHECKS_B0); do $(MAKE) --no-print-directory $$check $(B0_CHECKS) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks of B0 failed:$$failed"; exit 1; fi
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early: place

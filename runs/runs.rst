@@ -112,3 +112,12 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - 0
      - 49,850 placed
      - 8,621 um2 of cells, macros balanced on the tree
+   * - b0-eco
+     - B0 round 1, sign-off lock, sdc, slack, electrical, clocks, frozen
+     - +11.2 (943 ps)
+     - 0
+     - +10.2 (FF)
+     - not run
+     - 0 (router)
+     - 49,720 from A0, 0 added, 1 resized
+     - as signoff-5
