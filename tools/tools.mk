@@ -118,7 +118,7 @@ $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	$(LAYPNR) -exit $(FLOW_WORK)/write_$*_def.tcl > $(FLOW_LOGS)/$*_def.log 2>&1
 
 flow-clean:
-	rm -rf $(FLOW_WORK) $(VIEWS)
+	rm -rf $(FLOW_WORK) $(VIEWS) $(PROJECT_DIR)/build/b0
 
 # CHECKS OF A STAGE
 # STAGE names the database (3_place by default).
@@ -145,15 +145,18 @@ $(PROJECT_DIR)/build/pictures/place_congestion.png: $(FLOW_RESULTS)/3_place.def 
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(PROJECT_DIR)/flow/picture.tcl > $(FLOW_LOGS)/picture_congestion.log 2>&1
 
 # SIGN-OFF
-# The whole flow from a clean build, then every check. signoff-partial runs the quick checks on
-# the layout as it stands.
+# The whole flow of both variants from a clean build, then every check of A0 and of B0, one
+# sign-off at a time. signoff-partial runs the quick checks on the A0 layout as it stands.
 .PHONY: signoff signoff-partial
+SIGNOFF_MAKE = $(MAKE) -f $(TOOLS_DIR)/tools.mk -f $(TOOLS_DIR)/views.mk -f $(TOOLS_DIR)/eco.mk
 signoff:
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk flow-clean
-	$(MAKE) -f $(TOOLS_DIR)/tools.mk -f $(TOOLS_DIR)/views.mk finish views pictures
+	$(SIGNOFF_MAKE) finish views pictures b0 views-b0
 	status=0; \
 	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pte.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pte-a0 || status=1; \
 	$(MAKE) -C $(PROJECT_DIR) own-checks STAGE=6_final || status=1; \
+	$(SIGNOFF) run signoff/pte.toml -D variant=b0 -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pte-b0 || status=1; \
+	$(MAKE) -C $(PROJECT_DIR) own-checks-b0 || status=1; \
 	exit $$status
 
 signoff-partial:
