@@ -44,3 +44,20 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 synth = "build/flow/results/asap7/pte/base/1_2_yosys.v"
 def = "$b0_dir/6_final.def"
 gds = "$b0_dir/6_final.gds"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/b0/*.lef"
+built = "build/views/b0/*.lef"
+
+[[rebuilt]]
+committed = "views/b0/*.lib"
+built = "build/views/b0/*.lib"
+
+[[rebuilt]]
+committed = "views/b0/*.sdc"
+built = "build/views/b0/*.sdc"
+
+[[rebuilt]]
+committed = "views/b0/*.txt"
+built = "build/views/b0/*.txt"
