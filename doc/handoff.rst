@@ -57,12 +57,13 @@ Which layout made them:
      - Views
      - Checked by
    * - A0
-     - *run*
-     - ``make views`` at commit *commit*
+     - signoff-5 (commit dbfab52), built again for release-a0 (commit 9d6ec0c)
+     - ``make views`` on the signoff-5 layout; the sign-off's ``rebuilt`` check passed in
+       release-a0
      - ``make views-check``
    * - B0
-     - *run*
-     - ``make views-b0`` at commit *commit*
+     - b0-record and release-b0 (``make b0`` at commit 21c246e)
+     - ``make views-b0`` on that layout; ``rebuilt`` passed in b0-record and release-b0
      - ``make views-check-b0``
 
 Abstract
@@ -184,11 +185,10 @@ The chip provides what *Path telemetry engine: integration notes* asks for. In s
 Open items
 ==========
 
-The views are of the layout as it stands, and what it still misses is listed in
-``signoff/pending``. At the time of writing that is one row: bitmap0's regfile clock pins arrive
-66.9 ps after the mean insertion delay of the ``clk`` tree at SS, against the specification's
-window of 49 ps. The A0 layout is not yet signed off by the project's rule. B0's layout is
-made later by its ECO script, and its views are built from it then.
+``signoff/pending`` is empty at release 1.0: both grades pass their release runs and the
+project's own checks (``runs/release-1.0.rst``). What the views leave as estimates is said above.
+The surviving mutants of the testbench concern idle macro reads, a clock gate's enable and a
+reset corner of the core bridge, none of which shows at the block's ports.
 
 What the chip team checks
 =========================

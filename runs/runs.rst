@@ -121,3 +121,30 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - 0 (router)
      - 49,720 from A0, 0 added, 1 resized
      - as signoff-5
+   * - release-a0
+     - clean build, whole sign-off with --release, SIGNOFF PASS
+     - +40.6
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 49,850 placed
+     - the layout of signoff-5
+   * - b0-record
+     - B0, whole sign-off with --record, SIGNOFF PASS
+     - +11.2 (943 ps)
+     - 0
+     - +10.2 (FF)
+     - not run
+     - 0
+     - 49,850, 1 resized
+     - as A0
+   * - release-b0
+     - B0, whole sign-off with --release, SIGNOFF PASS
+     - +11.2 (943 ps)
+     - 0
+     - +10.2 (FF)
+     - not run
+     - 0
+     - 49,850, 1 resized
+     - as A0
