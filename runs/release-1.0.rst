@@ -31,6 +31,14 @@ give the same layout (the figures agree to the last digit, and ``record`` passed
 ``frozen`` check has nothing to judge for A0. For B0 it compares the final layout with A0's and
 finds the same logic, ports, pins, pin order, outline and clock tree.
 
+The release commit was then built and signed off once more, whole, by ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean build folder (run signoff-6, commit 47d0405): SIGNOFF PASS
+pte-a0 (29 passed) and SIGNOFF PASS pte-b0 (30 passed), with ``record`` left out because the run
+writes it, and every own check of both grades passed (``make own-checks`` and ``own-checks-b0``:
+both final netlists proved equal to the RTL, 1,603 scan bits of 16 chains shifted with none
+wrong in each, no target missed). Its figures equal those of the release runs, and
+``runs/signoff.csv`` and the layout picture came out unchanged.
+
 Figures
 =======
 

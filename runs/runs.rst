@@ -148,3 +148,12 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - 0
      - 49,850, 1 resized
      - as A0
+   * - signoff-6
+     - make signoff of both grades from a clean build, SIGNOFF PASS for each
+     - +40.6 / +11.2
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 49,850 placed
+     - the release layouts, rebuilt
