@@ -51,7 +51,7 @@ set added_rules {
 set dropped [expr {[info exists ::env(DROP_CLASS)] ? $::env(DROP_CLASS) : ""}]
 set flow_classes {port clock setup hold}
 set aside {taps fill macros}
-set class_order {logic registers tie clock port setup hold other taps fill macros}
+set class_order {logic registers tie clock port setup hold spare other taps fill macros}
 array set class_title {
     logic     "synthesized logic"
     registers "registers (scan flops)"
@@ -60,6 +60,7 @@ array set class_title {
     port      "port buffers"
     setup     "setup and slew repair"
     hold      "hold buffers"
+    spare     "spare gates and their ties"
     other     "other"
     taps      "taps"
     fill      "fill and decaps"
@@ -128,7 +129,9 @@ foreach inst [$block getInsts] {
     set name [plain_name $inst]
     set master [$inst getMaster]
     set class [master_class $master]
-    if {[dict exists $synth_master $name]} {
+    if {[regexp {^spare_[0-9]+_} $name]} {
+        set class spare
+    } elseif {[dict exists $synth_master $name]} {
         set was [dict get $synth_master $name]
         if {$was ne [$master getName]} {
             if {[regexp {^DFFHQN} $was] && [regexp {^SDFH} [$master getName]]} {
@@ -250,6 +253,8 @@ foreach inst [$block getInsts] {
     }
     if {$class eq "clock"} {
         set unit "(clock trees)"
+    } elseif {$class eq "spare"} {
+        set unit "(spares)"
     } else {
         set units [load_units $inst]
         if {$units eq {(ports)}} {

@@ -27,20 +27,29 @@ set block [ord::get_db_block]
 proc um {value} { return [expr {double($value) / [$::block getDbUnitsPerMicron]}] }
 
 # SLVT SHARE
-# Cells are the standard cells with a function: macros, taps, fill and decaps are left out.
+# Cells are the standard cells with a function: macros, taps, fill and decaps are left out. The
+# share counts the spare gates and their ties, which are LVT, and is also given without them.
 set slvt_cap_pct [bound SLVT_CAP_PCT 25]
 set counts [dict create R 0 L 0 SL 0]
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
         dict incr counts $vt
     }
+    if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
 }
 set cells [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
 set slvt_pct [expr {100.0 * [dict get $counts SL] / $cells}]
 puts [format "cells %d: RVT %d, LVT %d, SLVT %d (%.1f%%, cap %.0f%%)" $cells \
     [dict get $counts R] [dict get $counts L] [dict get $counts SL] $slvt_pct $slvt_cap_pct]
+puts [format "spare gates and ties %d, %.2f%% of the cells; SLVT without them %.2f%%" $spares \
+    [expr {100.0 * $spares / $cells}] [expr {100.0 * [dict get $counts SL] / ($cells - $spares)}]]
 if {$slvt_pct > $slvt_cap_pct} { miss [format "SLVT share %.1f%% is over %.0f%%" $slvt_pct $slvt_cap_pct] }
 
 # UTILIZATION OVER THE L
@@ -66,7 +75,8 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-puts [format "utilization %.1f%% of the L core (%.0f um2)" $utilization $core_area]
+puts [format "utilization %.1f%% of the L core (%.0f um2), spares included; %.1f%% without them" $utilization \
+    $core_area [expr {100.0 * ($used - $spare_area) / $core_area}]]
 
 # The outline is sized at freeze, so the target holds on the floorplan, before placement adds
 # repair buffers and the clock tree.

@@ -49,6 +49,7 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1

@@ -141,6 +141,11 @@ foreach inst [$block getInsts] {
     if {[$inst getOrigin] ne [list $x $y]} { lappend moved $inst }
 }
 set removed [expr {[dict size $start] - ([llength [$block getInsts]] - [llength $added])}]
+
+# The spare gates and their ties stay as A0 placed them, for later metal-only fixes.
+set spares_touched [lsearch -all -inline -regexp [lmap inst [concat $added $resized $moved] { $inst getName }] {^spare_}]
+puts "spare cells changed: [llength $spares_touched]"
+if {[llength $spares_touched]} { error "the round changed spare cells: $spares_touched" }
 set_total $block eco_added [expr {[total $block eco_added] + [llength $added]}]
 set_total $block eco_moved [expr {[total $block eco_moved] + [llength $moved]}]
 lassign [slvt_share $block] slvt cells share
