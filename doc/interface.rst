@@ -484,9 +484,20 @@ record and the HEALTH register at that time::
 
 A loss never asks for a restore, and a good return never asks for a clear.
 Requests follow levels, so every qualifying update asks again. A
-loss_threshold of 0 asks for a clear at every loss. A loss_streak_threshold
-above 8 never fires, and a good_streak_threshold above 7 never restores, so a
-cleared path then stays down until software lowers it.
+loss_streak_threshold above 8 never fires, and a good_streak_threshold above
+7 never restores, so a cleared path then stays down until software lowers it.
+
+In A0 and B0 the loss rule has no off value. A loss_threshold of 0 or 1 asks
+for a clear at every loss, because after a loss loss' is at least 256 >> c,
+which is 2 or more for every loss_shift, and a loss_threshold of 255 still
+fires once the estimate saturates. B1 adds the off value: a loss_threshold of
+0 turns the loss rule off, so that the streak rule alone clears paths::
+
+    after a loss:  clear   if (loss_streak_threshold != 0 and -streak' >= loss_streak_threshold)
+                              or (loss_threshold != 0 and loss' >= loss_threshold)
+
+The good rule, the reset values and every other rule are the same in all
+three grades.
 
 The health unit keeps a 4,096-bit mask, all ones after a core reset, and
 applies one request a cycle in the order it takes them:
@@ -607,47 +618,92 @@ or initializing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 22 70
+   :widths: 6 18 44 8 12 12
 
    * - *k*
      - Counter
      - Counts
+     - Most a cycle
+     - Shortest wrap, A0 (s)
+     - Shortest wrap, B0 and B1 (s)
    * - 0
      - probes_sent
      - descriptors taken
+     - 1
+     - 4.21
+     - 4.05
    * - 1
      - returns_received
      - returns taken while the core is ready, all lanes
+     - 4
+     - 1.05
+     - 1.01
    * - 2
      - returns_dropped
      - returns dropped because their lane's queue was full
+     - 4
+     - 1.05
+     - 1.01
    * - 3
      - returns_foreign
      - returns whose engine id differs
+     - 4
+     - 1.05
+     - 1.01
    * - 4
      - returns_stale
      - returns whose generation or path differs, or whose free was refused
+     - 4
+     - 1.05
+     - 1.01
    * - 5
      - returns_good
      - good returns sent to the filters
+     - 4
+     - 1.05
+     - 1.01
    * - 6
      - timeouts
      - losses charged by the scanner
+     - 1
+     - 4.21
+     - 4.05
    * - 7
      - records_updated
      - filter updates, counted when the record is written
+     - 4
+     - 1.05
+     - 1.01
    * - 8
      - health_clears
      - mask bits cleared
+     - 1
+     - 4.21
+     - 4.05
    * - 9
      - health_restores
      - mask bits set
+     - 1
+     - 4.21
+     - 4.05
    * - 10
      - health_refused
      - clears refused for a destination's last path
+     - 1
+     - 4.21
+     - 4.05
    * - 11
      - bitmap_reads
      - bitmap read requests served, both ports
+     - 2
+     - 2.10
+     - 2.03
+
+A counter wraps soonest when it advances by its most in every cycle, so software must read
+each one at least once within its shortest wrap time at the grade's clock (980 ps for A0,
+943 ps for B0 and B1) to keep every count. The four return counters and records_updated can
+advance by 4 in a cycle, one for each lane or filter, and wrap after 2^30 cycles. Reading all
+twelve counters once every second serves every grade.
 
 Once every return has been settled, returns_received = returns_dropped +
 returns_foreign + returns_stale + returns_good, and records_updated =

@@ -227,5 +227,8 @@ Not checked
   sign-off were not run.
 - The project's own checks (scan shift, targets) were not run on B0. The SLVT share comes from the
   round's own count of standard cells.
+- Both lists above apply to this run alone. The later whole sign-offs of the same B0 layout,
+  b0-record and release-b0, ran every check named in them, and the own checks (equivalence, scan
+  shift, targets) ran beside both (see the record of release 1.0).
 - SRAM paths rest on typical-only macro views with the 10% derate, so their figures are
   estimates.
