@@ -39,11 +39,15 @@ for vt in RVT LVT SLVT; do
 done
 libs+=("$lib_dir/fakeram_256x64.lib" "$lib_dir/fakeram7_256x34.lib" "$lib_dir/fakeregfile_64x64.lib")
 
+# EQUIVALENCE_DESIGN names another design file (B1's patched RTL), and EQUIVALENCE_STAGES the
+# stages of its own synthesis.
 cd "$project"
+design=${EQUIVALENCE_DESIGN:-design.json}
+stages=$(realpath "${EQUIVALENCE_STAGES:-$results/1_2_stages}")
 gatesyn ref --top pte $(printf -- "--lib %s " "${libs[@]}") --remove-port scan_out --findings "$work/findings.txt" \
-    -o "$work/in/ref.v" $(python3 tools/rtl_files.py design.json) > "$work/ref.log" 2>&1
+    -o "$work/in/ref.v" $(python3 tools/rtl_files.py "$design") > "$work/ref.log" 2>&1
 cd "$work"
-cp -r "$results/1_2_stages" in/st
+cp -r "$stages" in/st
 
 # JOB
 # Two clocks leave the pulse rule off, and eqcheck then counts no reset ticks but starts both

@@ -48,7 +48,7 @@ synth: $(FLOW_RESULTS)/1_2_yosys.v
 # one. A new netlist starts again from the floorplan.
 FLOORPLAN_SETTINGS = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/pins.tcl $(PROJECT_DIR)/flow/macros.tcl \
 	$(PROJECT_DIR)/flow/pdn.tcl $(PROJECT_DIR)/flow/scan_swap.tcl $(PROJECT_DIR)/constraints/func.sdc
-PLACE_SETTINGS = $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/flow/place_repair.tcl $(TOOLS_DIR)/laypnr_place.tcl
+PLACE_SETTINGS = $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/flow/spares.tcl $(PROJECT_DIR)/flow/place_repair.tcl $(TOOLS_DIR)/laypnr_place.tcl
 CTS_SETTINGS = $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/cts_repair.tcl $(PROJECT_DIR)/flow/scan_reorder.tcl
 FINISH_SETTINGS = $(PROJECT_DIR)/flow/final_report.tcl
 STAMPS = $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place $(FLOW_STAMPS)/cts $(FLOW_STAMPS)/finish
@@ -118,7 +118,7 @@ $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	$(LAYPNR) -exit $(FLOW_WORK)/write_$*_def.tcl > $(FLOW_LOGS)/$*_def.log 2>&1
 
 flow-clean:
-	rm -rf $(FLOW_WORK) $(VIEWS) $(PROJECT_DIR)/build/b0
+	rm -rf $(FLOW_WORK) $(VIEWS) $(PROJECT_DIR)/build/b0 $(PROJECT_DIR)/build/b1
 
 # CHECKS OF A STAGE
 # STAGE names the database (3_place by default).
@@ -145,18 +145,19 @@ $(PROJECT_DIR)/build/pictures/place_congestion.png: $(FLOW_RESULTS)/3_place.def 
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(PROJECT_DIR)/flow/picture.tcl > $(FLOW_LOGS)/picture_congestion.log 2>&1
 
 # SIGN-OFF
-# The whole flow of both variants from a clean build, then every check of A0 and of B0, one
+# The whole flow of the three variants from a clean build, then every check of A0, B0 and B1, one
 # sign-off at a time. signoff-partial runs the quick checks on the A0 layout as it stands.
 .PHONY: signoff signoff-partial
-SIGNOFF_MAKE = $(MAKE) -f $(TOOLS_DIR)/tools.mk -f $(TOOLS_DIR)/views.mk -f $(TOOLS_DIR)/eco.mk
 signoff:
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk flow-clean
-	$(SIGNOFF_MAKE) finish views pictures b0 views-b0
+	$(MAKE) -C $(PROJECT_DIR) finish views pictures b0 views-b0 b1 views-b1
 	status=0; \
 	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pte.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pte-a0 || status=1; \
 	$(MAKE) -C $(PROJECT_DIR) own-checks STAGE=6_final || status=1; \
 	$(SIGNOFF) run signoff/pte.toml -D variant=b0 -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pte-b0 || status=1; \
 	$(MAKE) -C $(PROJECT_DIR) own-checks-b0 || status=1; \
+	$(SIGNOFF) run signoff/pte.toml -D variant=b1 -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pte-b1 || status=1; \
+	$(MAKE) -C $(PROJECT_DIR) own-checks-b1 || status=1; \
 	exit $$status
 
 signoff-partial:
