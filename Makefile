@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/b1.mk
 -include tools/checks.mk
 include tools/ci.mk
 -include model/model.mk
@@ -12,7 +13,7 @@ include tools/ci.mk
 CONFIG = signoff/pte.toml
 CI_OUT = build/ci
 
-.PHONY: all function early ci own-checks own-checks-b0
+.PHONY: all function early ci own-checks own-checks-b0 own-checks-b1
 
 # Every result of the A0 layout, from the committed files.
 all: finish views pictures
@@ -41,6 +42,19 @@ own-checks-b0:
 	@failed=""; \
 	for check in $(OWN_CHECKS_B0); do $(MAKE) --no-print-directory $$check $(B0_CHECKS) || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks of B0 failed:$$failed"; exit 1; fi
+
+# THE OWN CHECKS ON B1
+# The final B1 netlist against the patched RTL, with the stages of its own synthesis as hints, its
+# scan chains and its targets.
+OWN_CHECKS_B1 = equivalence scan-shift targets
+B1_CHECKS = STAGE=6_final CHECKS_RESULTS=$(B1_DIR) CHECKS_OUT=$(CURDIR)/build/checks/b1 TARGET_STAGES=6_final \
+	EQUIVALENCE_WORK=$(CURDIR)/build/equivalence/b1 EQUIVALENCE_DESIGN=designs/b1.json \
+	EQUIVALENCE_STAGES=$(B1_SYNTH)/1_2_stages
+
+own-checks-b1: $(B1_SOURCE_DIR)/patched
+	@failed=""; \
+	for check in $(OWN_CHECKS_B1); do $(MAKE) --no-print-directory $$check $(B1_CHECKS) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks of B1 failed:$$failed"; exit 1; fi
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early: place
@@ -78,3 +92,23 @@ ci-early:
 
 ci-floorplan:
 	$(MAKE) -f tools/tools.mk check-floorplan
+
+# B1 SOURCE
+# B1 is B0 with the loss rule's off value. Its RTL and bench are the frozen ones with the patches
+# in eco/b1 applied to a copy, which is made again when a patch or a frozen file changes content.
+SUM_b1_source = $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv) $(wildcard eco/b1/*.patch)
+
+$(FLOW_STAMPS)/b1_source.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SUM_b1_source) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B1_SOURCE_DIR)/patched: $(FLOW_STAMPS)/b1_source.sum
+	rm -rf $(B1_SOURCE_DIR)
+	mkdir -p $(B1_SOURCE_DIR)
+	cp -r rtl tb $(B1_SOURCE_DIR)/
+	for patch in eco/b1/*.patch; do patch -d $(B1_SOURCE_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+.PHONY: b1-source
+b1-source: $(B1_SOURCE_DIR)/patched
