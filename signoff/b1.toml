@@ -33,11 +33,12 @@ max = 0.943
 
 # ECO START
 # A metal-only change of B0: the same cells in the same places, and only the wires of the
-# rerouted nets differ.
+# rerouted nets differ. The layers listed are those that the ECO leaves exactly as B0 has them;
+# M1 counts the vias that land on its pins, which every new connection changes.
 [frozen]
 start = "build/b0/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V7", "M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 
 [files]
 synth = "build/b1/synth/1_2_yosys.v"
