@@ -32,5 +32,3 @@ foreach name $names {
     if {[string match spare_*_low $name]} continue
     puts [format "  %-44s %8s" [string map {\\ ""} $name] [slack_through $name $kind]]
 }
-report_worst_slack -max
-report_worst_slack -min
