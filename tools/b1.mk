@@ -77,15 +77,20 @@ $(B1_RESULTS)/final.spef: $(B1_DIR)/6_final.def
 	$(B1_FLOW) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl \
 		RUN_LOG_NAME_STEM=b1_final_extract ECO_DEF=$< ECO_SPEF=$@
 
-$(B1_REPORTS)/b1_paths.rpt: $(B1_RESULTS)/final.spef $(B1_DIR)/6_final.odb
+# The same nets on B0's layout give the slack before the change.
+define b1_paths
+$(B1_REPORTS)/b1_paths_$(1).rpt: $(2) $(3) $(B1_RESULTS)/eco.odb
 	mkdir -p $(B1_REPORTS)
 	for corner in slow fast; do \
 		$(B1_FLOW) OPENROAD_EXE=$(LAYPNR) run RUN_SCRIPT=$(PROJECT_DIR)/flow/b1_paths.tcl \
-			RUN_LOG_NAME_STEM=b1_paths_$$corner ECO_CORNER=$$corner ECO_DATABASE=$(B1_DIR)/6_final.odb \
-			ECO_SPEF=$< ECO_NETS=$(B1_RESULTS)/eco.nets > /dev/null || exit 1; \
+			RUN_LOG_NAME_STEM=b1_paths_$(1)_$$$$corner ECO_CORNER=$$$$corner ECO_DATABASE=$(3) \
+			ECO_SPEF=$(2) ECO_NETS=$(B1_RESULTS)/eco.nets > /dev/null || exit 1; \
 	done
-	grep -h '^  \|^slack\|^corner' $(B1_LOGS)/b1_paths_slow.log $(B1_LOGS)/b1_paths_fast.log > $@
+	grep -h '^  \|^corner' $(B1_LOGS)/b1_paths_$(1)_slow.log $(B1_LOGS)/b1_paths_$(1)_fast.log > $$@
+endef
+$(eval $(call b1_paths,before,$(B1_RESULTS)/start.spef,$(B1_START)/6_final.odb))
+$(eval $(call b1_paths,after,$(B1_RESULTS)/final.spef,$(B1_DIR)/6_final.odb))
 
 .PHONY: b1 b1-synth
 b1-synth: $(B1_SYNTH)/1_2_yosys.v
-b1: $(addprefix $(B1_DIR)/,$(B1_FILES)) $(B1_REPORTS)/b1_paths.rpt
+b1: $(addprefix $(B1_DIR)/,$(B1_FILES)) $(B1_REPORTS)/b1_paths_before.rpt $(B1_REPORTS)/b1_paths_after.rpt
