@@ -11,7 +11,9 @@ review.
 
 DR-1 to DR-6 come from the first reading. DR-7 to DR-12 come from a second
 reading of the fixed plan, DR-13 from the protocol models, which follow the
-RTL cycle by cycle, and DR-14 from the testbench. The broken variants named below are those of ``make
+RTL cycle by cycle, DR-14 from the testbench and DR-15 from the mutants. R-10
+comes from a review of the released specification and is fixed in the third
+grade, B1. The broken variants named below are those of ``make
 model-mutants``, each of which must fail with its own error.
 
 .. list-table::
@@ -182,6 +184,19 @@ model-mutants``, each of which must fail with its own error.
        granted before any other source is granted twice, and a lane that
        sends a filter no more than its share never drops a return.
      - ``test=same_bank`` (check ``lane_wait_bound``)
+   * - R-10
+     - medium
+     - The health rules give the streak rule an off value but not the loss
+       rule. With loss_streak_threshold = 3 and loss_threshold = 0 or 1, a
+       path is cleared at its first loss, because after any loss loss' is
+       at least 256 >> c, which is 2 or more for every loss_shift. A
+       loss_threshold of 255 still clears once the estimate saturates, so
+       software cannot run the health unit on loss streaks alone.
+     - In B1 a loss_threshold of 0 turns the loss rule off (the
+       specification, section *Health rules*). A0 and B0 keep their rule.
+       B1 is a metal-only ECO of B0 on spare gates.
+     - ``test=health`` on B1, which goes on into ``loss_rule_off``. The
+       same patched run fails on B0's RTL (see the record of B1's ECO).
 
 In the RTL a record write comes two cycles after its read, not three as in
 the case of DR-4. Same-bank events issued 1, 2 and 3 cycles apart still cover

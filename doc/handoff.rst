@@ -2,14 +2,46 @@
 Path telemetry engine: hand-off views
 ======================================
 
-The engine goes to chip integration as one hard block with an L-shaped outline, in two
-speed grades: A0 with a 980 ps core clock and B0 with 943 ps. Each grade's views are made from
-its own final layout, A0's by ``make views`` and B0's by ``make views-b0``, into
-``build/views/a0`` and ``build/views/b0``. The text views that a chip team reads are committed
-under ``views/a0`` and ``views/b0``, and the sign-off compares them with the ones just built.
-After a new layout, ``make views-update`` (``views-update-b0``) copies them there. The GDS,
-netlist and parasitics are built and not committed. ``pte.sha256`` beside them holds their
-SHA-256 sums, which the run record quotes.
+The engine goes to chip integration as one hard block with an L-shaped outline, in three
+grades: A0 with a 980 ps core clock, B0 with 943 ps, and B1, which is B0 with the loss rule's off
+value (a loss_threshold of 0 turns the loss rule off). Each grade's views are made from its own
+final layout, A0's by ``make views``, B0's by ``make views-b0`` and B1's by ``make views-b1``,
+into ``build/views/a0``, ``b0`` and ``b1``. The text views that a chip team reads are committed
+under ``views/a0``, ``views/b0`` and ``views/b1``, and the sign-off compares them with the ones
+just built. After a new layout, ``make views-update`` (``views-update-b0``, ``views-update-b1``)
+copies them there. The GDS, netlist and parasitics are built and not committed. ``pte.sha256``
+beside them holds their SHA-256 sums, which the run record quotes.
+
+Choosing a grade
+================
+
+All three grades have the same outline, pins, pin order, power straps, macros and clock tree,
+so one floorplan of the chip takes any of them. The three abstracts are the same below their
+first line, and B1's scan chain list is B0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Grade
+     - Core clock
+     - Take it when
+   * - A0
+     - 980 ps
+     - the chip runs the engine at 1.02 GHz
+   * - B0
+     - 943 ps
+     - the chip runs it at 1.06 GHz and software never needs the health unit to clear paths on
+       loss streaks alone
+   * - B1
+     - 943 ps
+     - the chip runs it at 1.06 GHz and software needs the streak rule alone (loss_threshold = 0).
+       Every other rule, register and reset value is B0's, so software written for B0 runs on B1
+       unchanged as long as it never writes a loss_threshold of 0
+
+B1 changes only metal above the cells: the same cells stand in the same places, twelve spare
+gates take the new logic, and 30 nets are wired again (``runs/b1-eco.rst``). Its timing models
+differ from B0's by the new gates on the loss terms, which no port arc passes.
 
 Views
 =====
@@ -65,6 +97,10 @@ Which layout made them:
      - b0-record and release-b0 (``make b0`` at commit 21c246e)
      - ``make views-b0`` on that layout; ``rebuilt`` passed in b0-record and release-b0
      - ``make views-check-b0``
+   * - B1
+     - signoff-7 and release-b1 (``make b1`` on B0's layout)
+     - ``make views-b1`` on that layout; ``rebuilt`` is checked in every whole run of B1
+     - ``make views-check-b1``
 
 Abstract
 --------
@@ -146,7 +182,8 @@ digits of a value or the splitting of a net.
 Checks
 ======
 
-``make views-check`` (``views-check-b0``) reads the views back with the open tools:
+``make views-check`` (``views-check-b0``, ``views-check-b1``) reads the views back with the open
+tools:
 
 - OpenROAD reads ``pte.lef``: one pin for every port of the netlist with its direction, signal
   pins on M1 to M7, VDD and VSS with ``USE POWER`` and ``USE GROUND`` on M8 and M9, no shape

@@ -157,3 +157,39 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - 0
      - 49,850 placed
      - the release layouts, rebuilt
+   * - b1-eco-1
+     - B1 ECO, AND2 on the loss term with its loads moved, first spare grid
+     - -21.3 (943 ps, changed paths)
+     - not kept
+     - +21.1 (FF, changed paths)
+     - not run
+     - 0 (router)
+     - 12 spares
+     - term wires routed again on M2 and M3
+   * - b1-eco-2
+     - B1 ECO, AND2 on the inputs of each term's driver
+     - -66.8 (943 ps, changed paths)
+     - not kept
+     - not kept
+     - not run
+     - 0 (router)
+     - 15 spares
+     - term wires kept
+   * - b1-eco-3
+     - B1 ECO, AND2 at each term's driver output, BUFx4 on loss_threshold != 0
+     - +25.8 (943 ps, changed paths)
+     - 0
+     - +33.6 (FF, changed paths)
+     - not run
+     - 0 (router)
+     - 12 spares
+     - kept; see runs/b1-eco.rst
+   * - signoff-7
+     - make signoff --record of A0, B0 and B1 from a clean build, SIGNOFF PASS for each
+     - +33.9 / +10.4 / +10.4
+     - 0
+     - +8.6 / +12.6 / +12.6 (FF)
+     - 0
+     - 0
+     - 50,726 / 50,728 / 50,728, 555 spares
+     - B1: 0 cells added, moved or resized, 32 nets rerouted
