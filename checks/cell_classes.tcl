@@ -77,8 +77,10 @@ proc plain_name {inst} {
     return [string map {\\ ""} [$inst getName]]
 }
 
+# A clock inverter (CKINVDC) is an inverter that repair may size into.
 proc function_of {master_name} {
     regsub {x[0-9p]+.*$} $master_name {} function
+    regsub {^CKINVDC$} $function INV function
     return $function
 }
 
