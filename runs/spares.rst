@@ -57,6 +57,11 @@ Results
      - 54.4%, 54.2% without spares
      - as A0
      - as A0
+   * - Hold buffers (cell-class count)
+     - 2,706 (signoff-5)
+     - 3,316
+     - not counted
+     - not counted
    * - Power at TT, workload
      - 117.7 mW
      - 117.6 mW
@@ -78,6 +83,11 @@ Not checked
 ===========
 
 - No run compared the spare-free and spare layouts at the same seed beyond these figures, so
-  the 6.7 ps of A0's setup is not assigned to the spares alone.
+  neither the 6.7 ps of A0's setup nor the 610 more hold buffers are assigned to the spares
+  alone.
+- The cell-class count first failed on A0 of this run, on one inverter that repair had sized
+  into a clock inverter (CKINVDCx20), which the count took for a cell of another function. It
+  passed once the check read CKINVDC as an inverter. The count is not part of the own checks
+  that make signoff runs.
 - SRAM paths and power rest on the macros' typical-only views with a 10% derate, and are
   estimates.
