@@ -45,11 +45,11 @@ own-checks-b0:
 
 # THE OWN CHECKS ON B1
 # The final B1 netlist against the patched RTL, with the stages of its own synthesis as hints, its
-# scan chains and its targets.
-OWN_CHECKS_B1 = equivalence scan-shift targets
+# scan chains and its targets, and the four-state run on the patched RTL.
+OWN_CHECKS_B1 = equivalence scan-shift four-state targets
 B1_CHECKS = STAGE=6_final CHECKS_RESULTS=$(B1_DIR) CHECKS_OUT=$(CURDIR)/build/checks/b1 TARGET_STAGES=6_final \
 	EQUIVALENCE_WORK=$(CURDIR)/build/equivalence/b1 EQUIVALENCE_DESIGN=designs/b1.json \
-	EQUIVALENCE_STAGES=$(B1_SYNTH)/1_2_stages
+	EQUIVALENCE_STAGES=$(B1_SYNTH)/1_2_stages FOUR_STATE_RTL="$(shell python3 tools/rtl_files.py designs/b1.json)"
 
 own-checks-b1: $(B1_SOURCE_DIR)/patched
 	@failed=""; \
