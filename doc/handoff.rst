@@ -89,17 +89,16 @@ Which layout made them:
      - Views
      - Checked by
    * - A0
-     - signoff-5 (commit dbfab52), built again for release-a0 (commit 9d6ec0c)
-     - ``make views`` on the signoff-5 layout; the sign-off's ``rebuilt`` check passed in
-       release-a0
+     - signoff-7 (commit 36d5e5f), built again for release-a0-1.1 (commit 793bc26)
+     - ``make views`` on that layout; the sign-off's ``rebuilt`` check passed in both runs
      - ``make views-check``
    * - B0
-     - b0-record and release-b0 (``make b0`` at commit 21c246e)
-     - ``make views-b0`` on that layout; ``rebuilt`` passed in b0-record and release-b0
+     - signoff-7 and release-b0-1.1 (``make b0`` on that A0 layout)
+     - ``make views-b0`` on that layout; ``rebuilt`` passed in both runs
      - ``make views-check-b0``
    * - B1
-     - signoff-7 and release-b1 (``make b1`` on B0's layout)
-     - ``make views-b1`` on that layout; ``rebuilt`` is checked in every whole run of B1
+     - signoff-7 and release-b1 (``make b1`` on that B0 layout)
+     - ``make views-b1`` on that layout; ``rebuilt`` passed in both runs
      - ``make views-check-b1``
 
 Abstract
@@ -197,8 +196,10 @@ tool's own abstract, on a pin taken out of the SS model, on the SS model standin
 on a register pin renamed in the functional SDC.
 
 On the A0 layout of the table above, the check gave 684 pins for 684 ports in the abstract and
-in each model, and a worst clock-to-output of 636.2 ps at SS, 448.2 ps at TT and 340.5 ps at FF
-(``bitmap_ready`` at SS).
+in each model, and a worst clock-to-output of 715.9 ps at SS, 492.4 ps at TT and 366.4 ps at FF.
+Release 1.0's A0 read 636.2, 448.2 and 340.5 ps. The check gives the worst arc without its port.
+The sign-off times every output against its budget, and the worst had 132.9 ps to spare at SS
+(``scan_out[12]``).
 
 Integration rules
 =================
@@ -222,8 +223,8 @@ The chip provides what *Path telemetry engine: integration notes* asks for. In s
 Open items
 ==========
 
-``signoff/pending`` is empty at release 1.0: both grades pass their release runs and the
-project's own checks (``runs/release-1.0.rst``). What the views leave as estimates is said above.
+``signoff/pending`` is empty at release 1.1: the three grades pass their release runs and the
+project's own checks (``runs/release-1.1.rst``). What the views leave as estimates is said above.
 The surviving mutants of the testbench concern idle macro reads, a clock gate's enable and a
 reset corner of the core bridge, none of which shows at the block's ports.
 

@@ -193,3 +193,30 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - 0
      - 50,726 / 50,728 / 50,728, 555 spares
      - B1: 0 cells added, moved or resized, 32 nets rerouted
+   * - release-a0-1.1
+     - clean build of 793bc26, whole sign-off with --release, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 50,726 placed, 555 spares
+     - the layout of signoff-7
+   * - release-b0-1.1
+     - B0 of that build, --release, SIGNOFF PASS
+     - +10.4 (943 ps)
+     - 0
+     - +12.6 (FF)
+     - not run
+     - 0
+     - 50,728, 2 added, 19 resized
+     - as A0
+   * - release-b1
+     - B1 of that build, --release, SIGNOFF PASS
+     - +10.4 (943 ps)
+     - 0
+     - +12.6 (FF)
+     - not run
+     - 0
+     - 50,728, 0 added, moved or resized
+     - as A0; 32 nets rerouted
