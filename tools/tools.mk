@@ -127,9 +127,15 @@ flow-clean:
 
 # CHECKS OF A STAGE
 # STAGE names the database (3_place by default).
-.PHONY: place-timing check-floorplan
+.PHONY: place-timing path-classes check-floorplan
 place-timing:
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/placed_timing.tcl RUN_LOG_NAME_STEM=$(or $(STAGE),3_place)_timing
+
+# Setup slack by path class; PATHS_SPEF names extracted wires for a routed stage.
+path-classes:
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/path_classes.tcl RUN_LOG_NAME_STEM=$(or $(STAGE),3_place)_path_classes \
+		PATHS_DATABASE=$(FLOW_RESULTS)/$(or $(STAGE),3_place).odb PATHS_SPEF=$(PATHS_SPEF) \
+		PATHS_OUTPUT=$(FLOW_REPORTS)/$(or $(STAGE),3_place)_path_classes.txt
 
 check-floorplan:
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=$(or $(STAGE),3_place)_check_floorplan
