@@ -123,7 +123,7 @@ $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 
 flow-clean:
 	rm -rf $(FLOW_WORK) $(VIEWS) $(PROJECT_DIR)/build/b0 $(PROJECT_DIR)/build/b1 $(PROJECT_DIR)/build/b1-held \
-		$(PROJECT_DIR)/build/rect
+		$(PROJECT_DIR)/build/rect $(PROJECT_DIR)/build/c0
 
 # CHECKS OF A STAGE
 # STAGE names the database (3_place by default).
@@ -156,13 +156,13 @@ $(PROJECT_DIR)/build/pictures/place_congestion.png: $(FLOW_RESULTS)/3_place.def 
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(PROJECT_DIR)/flow/picture.tcl > $(FLOW_LOGS)/picture_congestion.log 2>&1
 
 # SIGN-OFF
-# The whole flow of the four variants from a clean build, then every check of A0, B0, B1 and
-# pte-rect, one sign-off at a time. signoff-partial runs the quick checks on the A0 layout as it
+# The whole flow of the five grades from a clean build, then every check of A0, B0, B1, pte-rect
+# and C0, one sign-off at a time. signoff-partial runs the quick checks on the A0 layout as it
 # stands.
 .PHONY: signoff signoff-partial
 signoff:
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk flow-clean
-	$(MAKE) -C $(PROJECT_DIR) finish views pictures b0 views-b0 b1 views-b1 rect views-rect
+	$(MAKE) -C $(PROJECT_DIR) finish views pictures b0 views-b0 b1 views-b1 rect views-rect c0 views-c0
 	status=0; \
 	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pte.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pte-a0 || status=1; \
 	$(MAKE) -C $(PROJECT_DIR) own-checks STAGE=6_final || status=1; \
@@ -172,6 +172,8 @@ signoff:
 	$(MAKE) -C $(PROJECT_DIR) own-checks-b1 || status=1; \
 	$(SIGNOFF) run signoff/pte.toml -D variant=rect -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pte-rect || status=1; \
 	$(MAKE) -C $(PROJECT_DIR) own-checks-rect || status=1; \
+	$(SIGNOFF) run signoff/pte.toml -D variant=c0 -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pte-c0 || status=1; \
+	$(MAKE) -C $(PROJECT_DIR) own-checks-c0 || status=1; \
 	exit $$status
 
 signoff-partial:
