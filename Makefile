@@ -7,6 +7,7 @@ include tools/views.mk
 include tools/eco.mk
 include tools/b1.mk
 include tools/rect.mk
+include tools/c0.mk
 -include tools/checks.mk
 include tools/ci.mk
 -include model/model.mk
@@ -14,7 +15,7 @@ include tools/ci.mk
 CONFIG = signoff/pte.toml
 CI_OUT = build/ci
 
-.PHONY: all function early ci own-checks own-checks-b0 own-checks-b1 own-checks-rect
+.PHONY: all function early ci own-checks own-checks-b0 own-checks-b1 own-checks-rect own-checks-c0
 
 # Every result of the A0 layout, from the committed files.
 all: finish views pictures
@@ -71,16 +72,48 @@ own-checks-rect: $(B1_SOURCE_DIR)/patched
 	for check in $(OWN_CHECKS_RECT); do $(MAKE) --no-print-directory $$check $(RECT_CHECKS) || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks of pte-rect failed:$$failed"; exit 1; fi
 
+# THE OWN CHECKS ON C0
+# The final netlist against the patched RTL, with the stages of its own synthesis as hints, its
+# scan chains, its targets on its floorplan and final layout, the four-state run on the patched
+# RTL, and its abstract against A0's.
+OWN_CHECKS_C0 = equivalence scan-shift four-state targets lef-match
+C0_CHECKS = STAGE=6_final CHECKS_RESULTS=$(C0_RESULTS) CHECKS_OUT=$(CURDIR)/build/checks/c0 \
+	EQUIVALENCE_WORK=$(CURDIR)/build/equivalence/c0 EQUIVALENCE_DESIGN=designs/c0.json \
+	EQUIVALENCE_STAGES=$(C0_RESULTS)/1_2_stages FOUR_STATE_RTL="$(shell python3 tools/rtl_files.py designs/c0.json)"
+
+own-checks-c0: $(B1_SOURCE_DIR)/patched
+	@failed=""; \
+	for check in $(OWN_CHECKS_C0); do $(MAKE) --no-print-directory $$check $(C0_CHECKS) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks of C0 failed:$$failed"; exit 1; fi
+
+# C0 ABSTRACT AGAINST A0'S
+# C0 takes A0's place on the chip with the same top level, so its abstract must match A0's in size,
+# outline, signal pins and supply shapes. lef-match-fault moves one pin by 2 um and must see the
+# check name it.
+LEF_MATCH_OUT = build/checks/c0
+
+.PHONY: lef-match lef-match-fault
+lef-match: $(VIEWS)/c0/pte.lef
+	mkdir -p $(LEF_MATCH_OUT)
+	set -o pipefail; python3 checks/lef_match.py views/a0/pte.lef $< | tee $(LEF_MATCH_OUT)/lef_match.log
+
+lef-match-fault: $(VIEWS)/c0/pte.lef
+	mkdir -p $(LEF_MATCH_OUT)/fault
+	python3 tests/move_lef_pin.py $< $(LEF_MATCH_OUT)/fault/pte.lef 'descriptor_data[17]' 0 2.0
+	! python3 checks/lef_match.py views/a0/pte.lef $(LEF_MATCH_OUT)/fault/pte.lef > $(LEF_MATCH_OUT)/fault/lef_match.log
+	grep -F 'LEF MATCH FAIL: signal pin descriptor_data[17]:' $(LEF_MATCH_OUT)/fault/lef_match.log
+
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff-early
 
 # CI
 # The sign-off's function checks, the flow through placement with its own checks, equivalence of the
-# placed netlist, the early sign-off and the floorplan check, then pte-rect's flow through placement
-# with its floorplan check and early sign-off. Each step is counted, and the run fails if any step
-# failed.
-CI_STEPS = ci-function ci-place ci-equivalence ci-early ci-floorplan ci-rect-floorplan ci-rect-early
+# placed netlist, the early sign-off and the floorplan check, then the flows of pte-rect and C0
+# through placement, each with its floorplan check and early sign-off. Each step is counted, and
+# the run fails if any step failed.
+CI_STEPS = ci-function ci-place ci-equivalence ci-early ci-floorplan ci-rect-floorplan ci-rect-early \
+	ci-c0-floorplan ci-c0-early
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -113,6 +146,11 @@ ci-rect-floorplan: rect-place rect-check-floorplan
 
 ci-rect-early: rect-place
 	$(SIGNOFF) run $(CONFIG) -D variant=rect --early $(RECT_RESULTS)/3_place.def --out $(CI_OUT)/signoff-rect-early
+
+ci-c0-floorplan: c0-place c0-check-floorplan
+
+ci-c0-early: c0-place
+	$(SIGNOFF) run $(CONFIG) -D variant=c0 --early $(C0_RESULTS)/3_place.def --out $(CI_OUT)/signoff-c0-early
 
 # B1 SOURCE
 # B1 is B0 with the loss rule's off value. Its RTL and bench are the frozen ones with the patches
