@@ -15,7 +15,11 @@ RTL cycle by cycle, DR-14 from the testbench and DR-15 from the mutants. R-10
 comes from a review of the released specification and is fixed in the third
 grade, B1, and R-13 from a review of B1's layout. RT-1 to RT-5 come from a
 reading of the plan's section on the rectangular derivative before its first
-layout, against the requirements and the derivative's own targets. The broken
+layout, against the requirements and the derivative's own targets. FG-1 to
+FG-5 come from a reading of the plan's section on the faster grade C0 against
+the requirements and C0's targets, with each path budget recomputed from the
+path report that it was worked from. The section was written after C0's first
+trial, c0-1, had reached global route, and read while c0-1 was routed. The broken
 variants named below are those of ``make model-mutants``, each of which must
 fail with its own error.
 
@@ -263,6 +267,67 @@ fail with its own error.
        lockup latch between domains. The plan says so.
      - The floorplan check (one clock a chain, at most 1,000 flops) and
        ``make scan-shift`` on pte-rect
+   * - FG-1
+     - high
+     - The plan said that clocking the record banks ahead of the filter's
+       registers gives the read side that amount and the write side less
+       hold repair. The write side is captured at the bank, so a bank clock
+       earlier by *d* also takes *d* from it: read and write slack at 869 ps
+       sum to -38.4 - 38.1 = -76.5 ps whatever *d* is. Only removing the
+       write side's hold buffers could add to the sum, and the path holds
+       101.9 ps of them, short of the 106.5 ps that the sum plus a 15 ps
+       allowance on each side needs. The read side alone needs *d* of about
+       53 ps, which puts the banks 44 to 56 ps before the clk mean, outside
+       the 43.5 ps window (5% of 869 ps).
+     - The plan closes the loop's sum in logic (synthesis at 869 ps) and by
+       keeping hold repair off the shared segment, uses skew on the banks
+       only to split what remains, and gives each skewed bank its own target
+       inside the window, held by the own checks.
+     - Trial c0-1 (run record *C0 trials*): synthesis at 869 ps took the
+       read side's logic from 561.5 to 510.5 ps, and the loop met at
+       sign-off with no skew on the banks; ``make targets`` on C0 holds
+       every sink, the 20 macro clock pins included, to the window
+   * - FG-2
+     - medium
+     - The plan said that the bank's clock reaches it 66 ps after the filter's
+       gated registers. That compares the bank's late arrival (380.0 ps) with
+       a register's early one (313.9 ps). On one corner they lie 10.6 ps
+       (late) and 15.2 ps (early) apart; the 52.9 ps of skew is mostly OCV on
+       about 280 and 227 ps of unshared branches, net of the 13.2 ps credit.
+       The pipeline clock gate's 144 ps lead mixes the corners in the same
+       way: it is 111 to 133 ps on one corner.
+     - The plan gives the cause as OCV on unshared branches, the gain of a
+       shared branch (11 to 15 ps) and its limit at the clock gate's input,
+       and the clock gate's lead as 111 to 133 ps.
+     - ``flow/path_classes.tcl`` on each trial, which prints the launch and
+       capture arrivals of every class's worst path
+   * - FG-3
+     - medium
+     - The budget table left out two classes that fail at 869 ps unchanged:
+       the filter's own pipeline loop (``write_path[3]`` to
+       ``health_credits[2]``, 888.6 ps, +54.5 ps at 943 ps and -19.5 ps at
+       869 ps) and the crossing from ``cfg_timeout`` to ``core_ready``
+       (903.5 ps with 39.4 ps of uncertainty, +39.5 ps at 943 ps and
+       -34.5 ps at 869 ps).
+     - Both rows are in the table, with what each needs (about 35 and 50 ps
+       with the route allowance) and their fix, synthesis at 869 ps.
+     - The class table of c0-1 at sign-off's extraction: filter loop
+       +47.8 ps, and the crossing no longer among the worst of its class
+   * - FG-4
+     - low
+     - The plan said the banks need 55 ps of hold derated. The constraints
+       derate cell delays only, and the banks' hold check stays at its 50 ps,
+       with 8 ps of uncertainty on top.
+     - The plan says 50 ps of hold plus 8 ps of uncertainty.
+     - C0's sign-off (slack, hold at FF and SS)
+   * - FG-5
+     - low
+     - The plan counted the filter's placement against its banks as a fix.
+       pte-rect already has A0's facing pairs with each filter in its
+       channel, and the worst read and write paths carry 7.0 and 5.2 ps of
+       wire, so placement can gain little.
+     - The plan says so and puts placement last among the loop's fixes.
+     - The class table of c0-1 (wire on the worst read and write paths)
 
 In the RTL a record write comes two cycles after its read, not three as in
 the case of DR-4. Same-bank events issued 1, 2 and 3 cycles apart still cover
