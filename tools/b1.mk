@@ -97,7 +97,8 @@ b1: $(addprefix $(B1_DIR)/,$(B1_FILES)) $(B1_REPORTS)/b1_paths_before.rpt $(B1_R
 
 # B1 WITH HELD WIRES
 # The same change made by flow/b1_held_eco.tcl on laypnr, which takes the threshold bits at their
-# registers and joins each AND2 to its loss term's wire where the old driver's via stood. The
+# registers, gives the four loss terms their gates together, the tightest first, timed from B0's
+# extraction, and joins each to its term's wire where the old driver's via stood. The
 # route runs on laypnr in a session of its own from the edited DEF (flow/b1_held_route.tcl), with
 # every wire of B0 held as special wiring, and flow/b1_held_finish.tcl makes the database of its
 # DEF and runs b1_held_checks.tcl. New wire stays on B1_HELD_LAYERS.
@@ -113,10 +114,11 @@ SUM_b1_held = $(PROJECT_DIR)/flow/b1_held_eco.tcl $(PROJECT_DIR)/flow/b1_loss_te
 	$(PROJECT_DIR)/flow/b1_paths.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/flow/config.mk \
 	$(PROJECT_DIR)/flow/final_report.tcl $(TOOLS_DIR)/b1.mk $(TOOLS_DIR)/b1_routing.tcl $(TOOLS_DIR)/b1_held_checks.tcl
 
-$(B1_HELD_RESULTS)/edit.def: $(FLOW_STAMPS)/b1_start.sum $(FLOW_STAMPS)/b1_held.sum $(B1_SYNTH)/1_2_yosys.v
+$(B1_HELD_RESULTS)/edit.def: $(FLOW_STAMPS)/b1_start.sum $(FLOW_STAMPS)/b1_held.sum $(B1_SYNTH)/1_2_yosys.v \
+	$(B1_RESULTS)/start.spef
 	mkdir -p $(B1_HELD_RESULTS)
 	$(B1_HELD_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/b1_held_eco.tcl RUN_LOG_NAME_STEM=b1_held_eco \
-		ECO_INPUT=$(B1_START)/6_final.odb ECO_OUTPUT=$(B1_HELD_RESULTS)/edit
+		ECO_INPUT=$(B1_START)/6_final.odb ECO_SPEF=$(B1_RESULTS)/start.spef ECO_OUTPUT=$(B1_HELD_RESULTS)/edit
 
 $(B1_HELD_RESULTS)/routed.def: $(B1_HELD_RESULTS)/edit.def
 	$(B1_HELD_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/b1_held_route.tcl RUN_LOG_NAME_STEM=b1_held_route \
