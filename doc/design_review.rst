@@ -13,7 +13,7 @@ DR-1 to DR-6 come from the first reading. DR-7 to DR-12 come from a second
 reading of the fixed plan, DR-13 from the protocol models, which follow the
 RTL cycle by cycle, DR-14 from the testbench and DR-15 from the mutants. R-10
 comes from a review of the released specification and is fixed in the third
-grade, B1, and R-13 from a review of B1's layout. RT-1 to RT-5 come from a
+grade, B1, and R-13 and R-14 from reviews of B1's layout. RT-1 to RT-5 come from a
 reading of the plan's section on the rectangular derivative before its first
 layout, against the requirements and the derivative's own targets. FG-1 to
 FG-5 come from a reading of the plan's section on the faster grade C0 against
@@ -217,6 +217,19 @@ fail with its own error.
        nearest free AND2 stands 14.5 um from the driver. B1 stays as
        released.
      - Runs b1-eco-4 and signoff-r13 (``make b1-held``, record of B1's ECO)
+   * - R-14
+     - low
+     - The held-wire route of R-13 chose its spares in one order only: filter 3's
+       loss term got an AND2 14.5 um from its old driver after filter 2 had
+       taken the other AND2 of the same island, and setup missed by 0.04 ps.
+     - None kept. A second held-wire run gave the four terms their gates
+       together, the tightest first, each the candidate (an AND2, or a NAND2
+       with an INV) with the most estimated slack. Every term took the AND2
+       that it had before, the route and the miss were the same, and the other
+       AND2 stood 0.2 um farther from filter 3's join: the order was not the
+       cause, the detour to the held join is. B1 stays as released.
+     - Runs b1-eco-5 and signoff-r14 (``make b1-held``, record of B1's ECO,
+       section *Gates chosen together*)
    * - RT-1
      - high
      - In a 206.28 um die the VSS strap on M9 whose centre lies inside the

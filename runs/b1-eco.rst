@@ -289,14 +289,15 @@ The sign-off run signoff-r13 misses setup at SS by 0.04 ps on one endpoint of fi
         to filter[3].filter_unit.health_credits[2]$_SDFF_PP1_/D; 1 of 27470 endpoints miss
 
 The join at the old driver fixes where the AND2's output must go. Filter 3's nearest free AND2
-(``spare_03_and2x2_0``) stands 14.5 um from the old driver, because filter 2 took the other AND2
-of that island. Its output wire therefore runs back to the old driver before it reaches the
+(``spare_03_and2x2_0``) stands 14.5 um from the old driver. Filter 2 took the other AND2 of that
+island, which stands 0.2 um farther from filter 3's join, so the order of choice did not cost
+filter 3 its gate (run b1-eco-5 below). Its output wire therefore runs back to the old driver before it reaches the
 term's own wire, and the AND2 drives both. On the worst path the AO21 drove 9.8 fF in 65.0 ps on
 B0. Now it drives 2.5 fF in 30.2 ps, and the AND2 drives 11.8 fF in 53.6 ps, 18.8 ps more for
 the pair. In the released B1 the router rebuilt the term from the AND2, which is what cost it
 the upper layers, and the same path kept +25.8 ps. Filter 1 (AND2 13.9 um away) is left with
 +0.3 ps, and filter 2, whose AND2 stands 3.4 um from its driver, with +20.3 ps. The loss follows
-from where the spares stand. We ran no other order of spare choice.
+from where the spares stand. Run b1-eco-5 below chose the gates in another way.
 
 Slack of the changed paths at 943 ps from OpenROAD's extraction (``make b1-held``:
 ``b1_paths_before.rpt``, ``b1_paths_after.rpt``), setup at SS:
@@ -325,6 +326,62 @@ Slack of the changed paths at 943 ps from OpenROAD's extraction (``make b1-held`
      - +0.3
      - +20.3
      - -0.6
+
+Gates chosen together (run b1-eco-5)
+------------------------------------
+
+Review finding R-14 asked for one more held-wire run with the spares assigned to the four terms
+together, the tightest term first by its slack, any gate or pair of gates among the free spares
+that forms the term serving. ``flow/b1_held_eco.tcl`` now does that after the loss rule's gates
+are placed:
+
+- It reads B0's extraction and the functional constraints, and ranks the terms by the setup
+  slack through each at SS: filter 3 (36.9 ps), filter 2 (55.8 ps), filter 0 and filter 1
+  (61.3 ps each).
+- For each term in that order, every AND2, and every NAND2 with an INVx3 or INVx1 after it, of
+  the three islands nearest the old driver that still hold such gates is a candidate (18 for
+  filter 3, 67 in all). Each is wired in, timed on B0's extraction with the wires that it adds
+  or changes estimated from placement, and taken out again; the term keeps the one with the most
+  setup slack.
+- The rest is as in b1-eco-4: the same join at the old driver, the same held-wire route on M2 to
+  M4.
+
+For filter 3 the candidates read, in ps of estimated slack:
+
+::
+
+    spare_03_and2x2_0                         12.5 um    +23.3   taken
+    spare_03_and2x2_1                         12.5 um    +23.1
+    spare_03_nand2x1_0 + spare_03_invx3_0     12.5 um    +12.0
+    spare_03_nand2x1_0 + spare_03_invx1_0     12.5 um    -12.9
+    spare_33_and2x2_0                         33.1 um     -2.9
+    spare_02_and2x2_0                         47.1 um    -19.0
+
+(the distance is the island's nearest gate to the old driver). Every term took the AND2 that
+b1-eco-4 gave it: filter 3 ``spare_03_and2x2_0``, filter 2 ``spare_03_and2x2_1``, filter 0
+``spare_01_and2x2_1``, filter 1 ``spare_02_and2x2_0``. The edited netlist differs from b1-eco-4's
+only in the order in which nets list their pins, and the route gave the same slack on every
+changed net (``b1_paths_after.rpt``: filter 0 +28.2, filter 1 +0.3, filter 2 +20.3, filter 3
+-0.6 ps at 943 ps). The sign-off run signoff-r14 (``--only slack,frozen,electrical,clocks`` with
+``b1_dir`` at ``build/b1-held/final``) gave the same miss:
+
+::
+
+    PASS  frozen       10 of 10 items passed
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        35 of 36 items passed
+        fail setup/func/SS: -3.7e-05 ns (at least 0), registers.cfg_loss_threshold[3]$_DFFE_PP_/QN
+        to filter[3].filter_unit.health_credits[2]$_SDFF_PP1_/D; 1 of 27470 endpoints miss
+
+The cause is not the order. Filter 3's term is tightest by far and takes its gate first, and its
+best gate is the AND2 that it had: a NAND2 with an INVx3 adds a stage, and the next island's
+gates stand 20 um farther. The estimate gave that AND2 +23.3 ps against -0.6 ps after the route,
+because it joins the AND2 to the term's sinks directly, while the held wire makes the AND2's
+output run back to the old driver's place before it meets the term's wire, and the AND2 then
+drives that detour and the whole held wire (11.8 fF). The failing path starts at threshold bit 3
+and runs through the loss rule's OR and its BUFx4 across the die to filter 3. Only the join's
+place (which the held wire fixes) or a gate standing at it would remove the detour. B1 stays as
+released, and the whole sign-off of b1-eco-5 was not run, since its slack check failed.
 
 Against the released B1
 -----------------------
