@@ -2,30 +2,32 @@
 Path telemetry engine: hand-off views
 ======================================
 
-The engine goes to chip integration as one hard block, in four grades. Three have an L-shaped
-outline: A0 with a 980 ps core clock, B0 with 943 ps, and B1, which is B0 with the loss rule's
-off value (a loss_threshold of 0 turns the loss rule off). The fourth, pte-rect, has B1's
-function and clocks in a rectangle of 207.36 x 151.47 um, for a slot with the scheduler against
-its east edge. Each grade's views are made from its own final layout, A0's by ``make views``,
-B0's by ``make views-b0``, B1's by ``make views-b1`` and pte-rect's by ``make views-rect``, into
-``build/views/a0``, ``b0``, ``b1`` and ``rect``. The text views that a chip team reads are
-committed under ``views/a0``, ``views/b0``, ``views/b1`` and ``views/rect``, and the sign-off
-compares them with the ones just built. After a new layout, ``make views-update``
-(``views-update-b0``, ``views-update-b1``, ``views-update-rect``) copies them there. The GDS, netlist and parasitics are built and not committed. ``pte.sha256``
+The engine goes to chip integration as one hard block, in five grades. Four have an L-shaped
+outline: A0 with a 980 ps core clock, B0 with 943 ps, B1, which is B0 with the loss rule's off
+value (a loss_threshold of 0 turns the loss rule off), and C0, which has B1's function at 869 ps
+(1.15 GHz) in A0's outline with A0's pins. The fifth, pte-rect, has B1's function and clocks in a
+rectangle of 207.36 x 151.47 um, for a slot with the scheduler against its east edge. Each
+grade's views are made from its own final layout, A0's by ``make views``, B0's by ``make
+views-b0``, B1's by ``make views-b1``, pte-rect's by ``make views-rect`` and C0's by ``make
+views-c0``, into ``build/views/a0``, ``b0``, ``b1``, ``rect`` and ``c0``. The text views that a
+chip team reads are committed under ``views/a0``, ``views/b0``, ``views/b1``, ``views/rect`` and
+``views/c0``, and the sign-off compares them with the ones just built. After a new layout, ``make
+views-update`` (``views-update-b0``, ``views-update-b1``, ``views-update-rect``,
+``views-update-c0``) copies them there. The GDS, netlist and parasitics are built and not committed. ``pte.sha256``
 beside them holds their SHA-256 sums, which the run record quotes.
 
 Choosing a grade
 ================
 
-The first choice is the outline. A0, B0 and B1 share the L, whose notch holds the scheduler,
-and pte-rect is a rectangle that the scheduler abuts on the east.
+The first choice is the outline. A0, B0, B1 and C0 share the L, whose notch holds the
+scheduler, and pte-rect is a rectangle that the scheduler abuts on the east.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42
 
    * - Item
-     - A0, B0, B1
+     - A0, B0, B1, C0
      - pte-rect
    * - Outline
      - L in a 220.32 x 220.32 um box, notch of 110.16 um in the northeast corner
@@ -49,7 +51,7 @@ and pte-rect is a rectangle that the scheduler abuts on the east.
      - 14 VDD, 16 VSS
      - 12 VDD, 15 VSS
    * - Function and clocks
-     - A0 980 ps; B0 943 ps; B1 943 ps with the loss rule's off value
+     - A0 980 ps; B0 943 ps; B1 943 ps with the loss rule's off value; C0 B1's function at 869 ps
      - B1's function at 943 ps
 
 A0, B0 and B1 have the same outline, pins, pin order, power straps, macros and clock tree, so
@@ -77,10 +79,22 @@ are B1's, so software and the chip's logic take it as B1.
      - the chip runs it at 1.06 GHz and software needs the streak rule alone (loss_threshold = 0).
        Every other rule, register and reset value is B0's, so software written for B0 runs on B1
        unchanged as long as it never writes a loss_threshold of 0
+   * - C0
+     - 869 ps
+     - the chip runs the engine at 1.15 GHz in A0's slot. It behaves as B1, and its views
+       replace A0's (or B0's, B1's) in the same floorplan with no change to the top level. It
+       draws 125.6 mW at 1.15 GHz in the workload run at TT (111.3 mW in the macros), against
+       A0's 117.6 mW at 1.02 GHz. C0 is not signed off yet: one case of the locked bench
+       assumes a period of at least 936 ps (``signoff/pending``)
    * - pte-rect
      - 943 ps
      - the chip has a rectangular slot of at least 207.36 x 151.47 um beside the scheduler, with
        the scheduler's descriptor and bitmap ports on the slot's east edge. It behaves as B1
+
+C0 is a layout of its own in A0's outline: its abstract equals A0's below the first line (size,
+L outline, every pin's layer and place, supply straps; ``make lef-match``), while its cells,
+scan chains and timing models are its own. A chip team swaps ``views/c0`` for ``views/a0`` and
+reads the new timing models and SDC at 869 ps.
 
 B1 changes only metal above the cells: the same cells stand in the same places, twelve spare
 gates take the new logic, and 30 nets are wired again (``runs/b1-eco.rst``). Its timing models
@@ -149,6 +163,10 @@ Which layout made them:
        release-rect-1.2
      - ``make views-rect`` on that layout; ``rebuilt`` passed in both runs
      - ``make views-check-rect``
+   * - C0
+     - c0-1 (``make c0``, commit 51a44e3's scripts), built again for signoff-c0
+     - ``make views-c0`` on that layout; ``rebuilt`` passed in signoff-c0
+     - ``make views-check-c0``, ``make lef-match``
 
 Abstract
 --------
@@ -281,8 +299,13 @@ The chip provides what *Path telemetry engine: integration notes* asks for. In s
 Open items
 ==========
 
-``signoff/pending`` is empty at release 1.2: the four grades pass their release runs and the
-project's own checks (``runs/release-1.2.rst``). What the views leave as estimates is said above.
+A0, B0, B1 and pte-rect pass their release runs and the project's own checks
+(``runs/release-1.2.rst``). C0 passes every check of its layout and timing and its own checks,
+but ``signoff/pending`` holds four items of its sign-off: the locked bench's case
+``rtt_saturates`` holds one return for 70,000 cycles and expects the RTT's 65.5 us ceiling, which
+those cycles reach only at 936 ps or more, so the run fails at 869 ps on the RTL and on both
+netlists, and coverage and mutants, which need every run to pass, were not measured on C0 (its
+RTL and bench are B1's). What the views leave as estimates is said above.
 The surviving mutants of the testbench concern idle macro reads, a clock gate's enable and a
 reset corner of the core bridge, none of which shows at the block's ports. B1's metal-only ECO
 still changes wires on M1 to M7 (``runs/b1-eco.rst``).

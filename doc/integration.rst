@@ -234,3 +234,10 @@ out. In the same run the static drop was 2.47% on VDD and 2.82% on VSS.
 pte-rect draws 120.1 mW at TT on the same workload at 943 ps, 106.4 mW of it
 in the macros, and its static drop is 2.24% on VDD and 1.54% on VSS (run
 ``signoff-rect``).
+
+C0 has A0's outline, pins, straps and bumps, so everything above for the L
+holds for it unchanged. It draws 125.6 mW at TT on the same workload at
+869 ps (1.15 GHz), 111.3 mW of it in the macros, about 179 mA a net, and its
+static drop is 1.98% on VDD and 2.00% on VSS (run ``signoff-c0``). The chip
+feeds it at 1.15 GHz on ``clk`` and 575 MHz on ``axi_clk``, with the port
+budgets as shares of those periods.

@@ -278,3 +278,35 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - 0
      - 50,726 / 50,728 / 50,728 / 52,358
      - same figures and layouts as the runs above; see runs/release-1.2.rst
+   * - c0-1
+     - C0, B1's RTL synthesized at 869 ps in A0's floorplan: detailed route, class table at each
+       stage (``flow/path_classes.tcl``)
+     - +24.1 (869 ps)
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0 (router)
+     - 51,592, 555 spares and ties
+     - 0 overflow at global route (+13.1 ps there); see runs/c0-trials.rst
+   * - signoff-c0
+     - whole sign-off of c0-1's layout with --record: every layout and timing check passed,
+       SIGNOFF FAIL on the locked bench's case rtt_saturates at 869 ps (bench, gatesim, coverage,
+       mutants), now in signoff/pending
+     - +24.1 (869 ps)
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 51,592, 555 spares and ties
+     - figures of pte-c0 written to runs/signoff.csv
+   * - b1-eco-5
+     - held-wire B1 again, the four loss terms given their gates together, tightest first, each
+       the candidate with the most estimated slack (``make b1-held``); sign-off signoff-r14 with
+       --only slack, frozen, electrical and clocks: SIGNOFF FAIL on setup
+     - -0.04 (943 ps)
+     - -0.04
+     - +35.7 (FF, changed paths)
+     - not run
+     - 0 (router)
+     - 12 spares, the same four AND2s as b1-eco-4
+     - B1 stays as released; see runs/b1-eco.rst, section *Gates chosen together*

@@ -47,6 +47,22 @@ pte-b1,setup_slack_ns,0.010354
 pte-b1,synth_cells,40929
 pte-b1,timed_endpoints,55502
 pte-b1,wire_length_um,435458
+pte-c0,bench_cycles,100010
+pte-c0,bench_filtered_per_kcycle,1000
+pte-c0,bench_probes_per_kcycle,1000
+pte-c0,cell_area_um2,8741.58
+pte-c0,core_area_um2,47593.8
+pte-c0,die_area_um2,48540.9
+pte-c0,excepted_endpoints,8
+pte-c0,exceptions,6
+pte-c0,hold_slack_ns,0.012157
+pte-c0,max_delays_ns,10.869
+pte-c0,period_ns,0.869
+pte-c0,power_mw,125.617
+pte-c0,setup_slack_ns,0.024102
+pte-c0,synth_cells,41051
+pte-c0,timed_endpoints,55502
+pte-c0,wire_length_um,432655
 pte-rect,bench_cycles,100010
 pte-rect,bench_filtered_per_kcycle,1000
 pte-rect,bench_probes_per_kcycle,1000
