@@ -190,7 +190,7 @@ units; the bench's own reference model agrees (its record check passes before th
 fails). The case holds only at a period of 936 ps or more, so it passes on every grade at 943 and
 980 ps and fails at 869 ps. The requirement, saturation at the smoothed RTT's 14 bits, is met.
 The bench is locked, so the case stays, and the four items stand in ``signoff/pending`` with this
-reason; C0's verdict with them is SIGNOFF OPEN, not PASS. Coverage and mutants were therefore not
+reason; C0 is not signed off. Coverage and mutants were therefore not
 measured on C0; its RTL and bench are B1's, whose coverage and mutants pass at 943 ps.
 
 .. list-table::

@@ -310,3 +310,13 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - 0 (router)
      - 12 spares, the same four AND2s as b1-eco-4
      - B1 stays as released; see runs/b1-eco.rst, section *Gates chosen together*
+   * - release-a0-1.3 to release-c0-1.3
+     - make signoff --release of bfeb440 from a clean build: SIGNOFF PASS for A0, B0, B1 and
+       pte-rect, SIGNOFF FAIL for C0 on the four items of signoff/pending; every own check passed
+     - +33.9 / +10.4 / +10.4 / +35.6 / +24.1
+     - 0
+     - +8.6 / +12.6 / +12.6 / +11.1 / +12.2 (FF)
+     - 0
+     - 0
+     - 50,726 / 50,728 / 50,728 / 52,358 / 51,592
+     - same figures and layouts as the runs above; see runs/release-1.3.rst
