@@ -146,26 +146,28 @@ Which layout made them:
      - Views
      - Checked by
    * - A0
-     - signoff-7 (commit 36d5e5f), built again for release-a0-1.1 (commit 793bc26) and
-       release-a0-1.2 (commit fcf47ec)
+     - signoff-7 (commit 36d5e5f), built again for release-a0-1.1 (commit 793bc26),
+       release-a0-1.2 (commit fcf47ec) and release-a0-1.3 (commit bfeb440)
      - ``make views`` on that layout; the sign-off's ``rebuilt`` check passed in every run
      - ``make views-check``
    * - B0
-     - signoff-7, release-b0-1.1 and release-b0-1.2 (``make b0`` on that A0 layout)
+     - signoff-7, release-b0-1.1, release-b0-1.2 and release-b0-1.3 (``make b0`` on that A0
+       layout)
      - ``make views-b0`` on that layout; ``rebuilt`` passed in every run
      - ``make views-check-b0``
    * - B1
-     - signoff-7, release-b1 and release-b1-1.2 (``make b1`` on that B0 layout)
+     - signoff-7, release-b1, release-b1-1.2 and release-b1-1.3 (``make b1`` on that B0 layout)
      - ``make views-b1`` on that layout; ``rebuilt`` passed in every run
      - ``make views-check-b1``
    * - pte-rect
-     - rect-1 (``make rect``, commit f745e97's scripts), built again for signoff-rect and
-       release-rect-1.2
-     - ``make views-rect`` on that layout; ``rebuilt`` passed in both runs
+     - rect-1 (``make rect``, commit f745e97's scripts), built again for signoff-rect,
+       release-rect-1.2 and release-rect-1.3
+     - ``make views-rect`` on that layout; ``rebuilt`` passed in every run
      - ``make views-check-rect``
    * - C0
-     - c0-1 (``make c0``, commit 51a44e3's scripts), built again for signoff-c0
-     - ``make views-c0`` on that layout; ``rebuilt`` passed in signoff-c0
+     - c0-1 (``make c0``, commit 51a44e3's scripts), built again for signoff-c0 and
+       release-c0-1.3
+     - ``make views-c0`` on that layout; ``rebuilt`` passed in both runs
      - ``make views-check-c0``, ``make lef-match``
 
 Abstract
@@ -299,8 +301,8 @@ The chip provides what *Path telemetry engine: integration notes* asks for. In s
 Open items
 ==========
 
-A0, B0, B1 and pte-rect pass their release runs and the project's own checks
-(``runs/release-1.2.rst``). C0 passes every check of its layout and timing and its own checks,
+A0, B0, B1 and pte-rect pass their release runs of release 1.3 and the project's own checks
+(``runs/release-1.3.rst``). C0 passes every check of its layout and timing and its own checks,
 but ``signoff/pending`` holds four items of its sign-off: the locked bench's case
 ``rtt_saturates`` holds one return for 70,000 cycles and expects the RTT's 65.5 us ceiling, which
 those cycles reach only at 936 ps or more, so the run fails at 869 ps on the RTL and on both
