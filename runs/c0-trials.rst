@@ -190,8 +190,14 @@ units; the bench's own reference model agrees (its record check passes before th
 fails). The case holds only at a period of 936 ps or more, so it passes on every grade at 943 and
 980 ps and fails at 869 ps. The requirement, saturation at the smoothed RTT's 14 bits, is met.
 The bench is locked, so the case stays, and the four items stand in ``signoff/pending`` with this
-reason; C0 is not signed off. Coverage and mutants were therefore not
-measured on C0; its RTL and bench are B1's, whose coverage and mutants pass at 943 ps.
+reason; C0 is not signed off. A whole sign-off of the same layout with those rows in place (run
+signoff-c0-open, without ``--record``) printed each as open with its reason and ended::
+
+    SIGNOFF OPEN pte-c0 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim;
+    not applicable: frozen, antenna, levels, faults
+
+Coverage and mutants were therefore not measured on C0; its RTL and bench are B1's, whose
+coverage and mutants pass at 943 ps.
 
 .. list-table::
    :header-rows: 1

@@ -320,3 +320,13 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - 0
      - 50,726 / 50,728 / 50,728 / 52,358 / 51,592
      - same figures and layouts as the runs above; see runs/release-1.3.rst
+   * - signoff-c0-open
+     - whole sign-off of C0 (the layout of c0-1 and release-c0-1.3) with the four rows of
+       signoff/pending: SIGNOFF OPEN pte-c0, 26 passed, open: bench, coverage, mutants, gatesim
+     - +24.1 (869 ps)
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 51,592, 555 spares and ties
+     - the same figures as signoff-c0; see runs/c0-trials.rst
