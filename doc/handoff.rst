@@ -303,7 +303,7 @@ Open items
 
 A0, B0, B1 and pte-rect pass their release runs of release 1.3 and the project's own checks
 (``runs/release-1.3.rst``). C0 passes every check of its layout and timing and its own checks,
-but ``signoff/pending`` holds four items of its sign-off: the locked bench's case
+but ``signoff/pending`` holds five rows on four checks of its sign-off: the locked bench's case
 ``rtt_saturates`` holds one return for 70,000 cycles and expects the RTT's 65.5 us ceiling, which
 those cycles reach only at 936 ps or more, so the run fails at 869 ps on the RTL and on both
 netlists, and coverage and mutants, which need every run to pass, were not measured on C0 (its

@@ -189,8 +189,8 @@ clock period each cycle, so at 869 ps those cycles are 60.8 us and the RTL right
 units; the bench's own reference model agrees (its record check passes before the literal one
 fails). The case holds only at a period of 936 ps or more, so it passes on every grade at 943 and
 980 ps and fails at 869 ps. The requirement, saturation at the smoothed RTT's 14 bits, is met.
-The bench is locked, so the case stays, and the four items stand in ``signoff/pending`` with this
-reason; C0 is not signed off. A whole sign-off of the same layout with those rows in place (run
+The bench is locked, so the case stays, and its five rows (four checks) stand in
+``signoff/pending`` with this reason; C0 is not signed off. A whole sign-off of the same layout with those rows in place (run
 signoff-c0-open, without ``--record``) printed each as open with its reason and ended::
 
     SIGNOFF OPEN pte-c0 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim;

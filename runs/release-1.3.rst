@@ -252,7 +252,7 @@ What stays open
 
 - C0 is not signed off: the locked bench's case ``rtt_saturates`` assumes a period of at least
   936 ps and fails at 869 ps, on the RTL and both netlists, and coverage and mutants were not
-  measured on C0. The four items stand in ``signoff/pending``.
+  measured on C0. Five rows on those four checks stand in ``signoff/pending``.
 - Three mutants survive on the other grades, each argued in the design review: the core bridge's
   ``record_owed`` stuck (by argument and not by proof), an idle record bank read and a counter
   clock gate left open.

@@ -312,7 +312,7 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - B1 stays as released; see runs/b1-eco.rst, section *Gates chosen together*
    * - release-a0-1.3 to release-c0-1.3
      - make signoff --release of bfeb440 from a clean build: SIGNOFF PASS for A0, B0, B1 and
-       pte-rect, SIGNOFF FAIL for C0 on the four items of signoff/pending; every own check passed
+       pte-rect, SIGNOFF FAIL for C0 on the four checks of signoff/pending; every own check passed
      - +33.9 / +10.4 / +10.4 / +35.6 / +24.1
      - 0
      - +8.6 / +12.6 / +12.6 / +11.1 / +12.2 (FF)
@@ -321,7 +321,7 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - 50,726 / 50,728 / 50,728 / 52,358 / 51,592
      - same figures and layouts as the runs above; see runs/release-1.3.rst
    * - signoff-c0-open
-     - whole sign-off of C0 (the layout of c0-1 and release-c0-1.3) with the four rows of
+     - whole sign-off of C0 (the layout of c0-1 and release-c0-1.3) with the five rows of
        signoff/pending: SIGNOFF OPEN pte-c0, 26 passed, open: bench, coverage, mutants, gatesim
      - +24.1 (869 ps)
      - 0
