@@ -1,0 +1,35 @@
+# The bench on poppy beside sign-off: at any period, from several starts, and on a faulty copy of the RTL.
+
+BENCH_TOOLS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+BENCH_PROJECT := $(patsubst %/,%,$(dir $(BENCH_TOOLS)))
+BENCH_DESIGN ?= design.json
+PERIOD_NS ?= 0.980
+STARTS ?= 1 2 3
+BENCH_TAG ?= $(basename $(notdir $(BENCH_DESIGN)))
+BENCH_PERIOD_OUT = $(BENCH_PROJECT)/build/bench-period/$(BENCH_TAG)-$(PERIOD_NS)
+
+.PHONY: bench-period rtt-saturates-fault
+
+# BENCH AT ANY PERIOD
+# Every run of BENCH_DESIGN's bench at PERIOD_NS from each of STARTS. It fails if any run does not
+# end with BENCH PASS. BENCH_RTL_DIR or BENCH_TB_DIR take the RTL or the bench from another folder,
+# and BENCH_RUNS picks runs whose plusargs match it.
+bench-period:
+	cd $(BENCH_PROJECT) && BENCH_DESIGN=$(BENCH_DESIGN) PERIOD_NS=$(PERIOD_NS) STARTS="$(STARTS)" \
+		$(BENCH_TOOLS)/bench_period.sh $(BENCH_PERIOD_OUT)
+
+# SMOOTHED RTT CEILING
+# A copy of the RTL whose round trip saturates at 14'h3ffe, one unit below the ceiling. The
+# backpressure run at C0's period must fail on it, and with the rtt_saturates message.
+RTT_FAULT = $(BENCH_PROJECT)/build/bench-period/rtt-saturates-fault
+
+rtt-saturates-fault:
+	rm -rf $(RTT_FAULT)
+	mkdir -p $(RTT_FAULT)
+	cp -r $(BENCH_PROJECT)/rtl $(RTT_FAULT)/
+	patch -d $(RTT_FAULT) -p1 --no-backup-if-mismatch < $(BENCH_PROJECT)/tests/cases/rtt_ceiling_3ffe.patch
+	! cmp -s $(BENCH_PROJECT)/rtl/match_lane.sv $(RTT_FAULT)/rtl/match_lane.sv
+	! ( cd $(BENCH_PROJECT) && BENCH_DESIGN=design.json BENCH_RTL_DIR=$(RTT_FAULT)/rtl PERIOD_NS=0.869 STARTS=0 \
+		BENCH_RUNS=test=backpressure $(BENCH_TOOLS)/bench_period.sh $(RTT_FAULT)/run )
+	grep -q '^FAIL start 0 test=backpressure ' $(RTT_FAULT)/run/summary.txt
+	grep -m 2 'BENCH FAIL.*rtt_saturates' $(RTT_FAULT)/run/start0/test=backpressure.log
