@@ -9,6 +9,7 @@ include tools/b1.mk
 include tools/rect.mk
 include tools/c0.mk
 -include tools/checks.mk
+include tools/bench.mk
 include tools/ci.mk
 -include model/model.mk
 
