@@ -78,7 +78,8 @@ run_one() {
     finish_ps=$(grep -o 'finish at [0-9]*' "$log" | tail -n 1 | tr -dc '0-9')
     verdict=PASS
     if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error' "$log"; then verdict=FAIL; fi
-    first=$(grep -m 1 -o 'BENCH FAIL.*\|%Error.*' "$log" | cut -c 1-220)
+    first=$(grep -m 1 -o 'BENCH FAIL.*' "$log" || grep -m 1 -o '%Error.*' "$log")
+    first=${first:0:200}
     printf '%s start %s %-22s exit %s %3d.%01d s %4d us %s\n' "$verdict" "$start" "$name" "$status" \
         $((milliseconds / 1000)) $((milliseconds % 1000 / 100)) $((${finish_ps:-0} / 1000000)) "$first" \
         > "$out/start$start/$name.result"
