@@ -1051,7 +1051,7 @@ module pte_tb;
     while (queued_returns() != 0 && cycle - start < 100000) @(posedge clk);
     if (queued_returns() != 0) fail($sformatf("%s: returns still queued", label));
     wait_cycles(64);
-    limit = cycles_for_units(model.timeout) + 20000;
+    limit = cycles_for_units(model.timeout) + 20000;   // and one scanner sweep, 16,384 cycles at any period
     start = cycle;
     forever begin
       read_counter(RECORDS_UPDATED, updated);
@@ -2209,8 +2209,10 @@ module pte_tb;
     bit [31:0] value;
     longint dead_sent;
     longint expiry;
+    longint late_hold;
     int dead;
     int late_path;
+    int late_units;
     nic_start = 64'h1_0000_0000 - 64'd60_000;
     start_up(300);
     configure_identity(16'hBAC4, 4'd8);
@@ -2237,6 +2239,7 @@ module pte_tb;
 
     // largest timeout and one dead path: charged once it expires, and probing never stops
     write_register(TIMEOUT, 32767);
+    watchdog_cycles = cycle + cycles_for_units(32767) + 100000;
     write_register(PACING, 63);
     dead = -1;
     record_probe_cycles = 1;
@@ -2262,7 +2265,12 @@ module pte_tb;
       note($sformatf("largest_timeout_charged: path %03h dead from cycle %0d", path, accepted_cycles[0]));
     end
 
-    // the second probe's return comes back after 70,000 cycles, past the 16,383 units of a round trip
+    // the second probe's return comes back 17,150 units after its send, past the 16,383 units of a round trip
+    late_units = 17150;
+    if (late_units > int'(model.timeout) - 64)
+      fail($sformatf("rtt_saturates: a return %0d units late may race the timeout of %0d units", late_units,
+                     model.timeout));
+    late_hold = cycles_for_units(late_units);
     while (accepted_cycles.size() < 2) @(posedge clk);
     begin
       bit moved;
@@ -2276,11 +2284,12 @@ module pte_tb;
             return_item_t item;
             item = lane_queue[l][i];
             lane_queue[l].delete(i);
-            schedule_return(l, accepted_cycles[1] + 70000, item.data, 0, item.epoch);
+            schedule_return(l, accepted_cycles[1] + late_hold, item.data, 0, item.epoch);
             moved = 1;
           end
       if (!moved) fail("rtt_saturates: the second probe's return was not found in the lane queues");
-      note($sformatf("rtt_saturates: return of path %03h held until cycle %0d", late_path, accepted_cycles[1] + 70000));
+      note($sformatf("rtt_saturates: return of path %03h held %0d cycles (%0.1f us) until cycle %0d", late_path, late_hold,
+                     real'(late_hold) * period_ns / 1000.0, accepted_cycles[1] + late_hold));
     end
     dead_sent = accepted_cycles[0];
     expiry = dead_sent + cycles_for_units(32767);
@@ -2303,7 +2312,8 @@ module pte_tb;
       check_record(late_path, "rtt_saturates");
       read_record(late_path, record);
       if (record[13:0] != 14'h3fff)
-        fail($sformatf("rtt_saturates: path %03h, one return after 70,000 cycles, record %s", late_path, record_text(record)));
+        fail($sformatf("rtt_saturates: path %03h, one return %0d units after its send, record %s", late_path, late_units,
+                       record_text(record)));
     end
   endtask
 
@@ -2370,7 +2380,7 @@ module pte_tb;
       bitmap_read_address[p] = '0;
     end
     for (int p = 0; p < 4096; p++) dead_path[p] = 0;
-    watchdog_cycles = test_name == "backpressure" ? 400000 : test_name == "workload" ? 250000 : 200000;
+    watchdog_cycles = test_name == "workload" ? 250000 : 200000;
 
     case (test_name)
       "workload": test_workload();
