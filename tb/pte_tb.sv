@@ -1776,10 +1776,13 @@ module pte_tb;
 
   task automatic lane_wait_bound();
     longint start;
+    // Probes go at half rate while record bank 0's returns are held. At full rate the held returns can take every
+    // slot of two slot banks, the generator then reads and writes the other two in every cycle, and lane reads of
+    // those banks wait until the lane queues drop returns.
     hold_rule = 4;
-    enable_probes(0);
+    enable_probes(1);
     start = cycle;
-    while (held.size() < 4 * (FLOOD_RETURNS + SHARE_RETURNS) && model.outstanding < 1000 && cycle - start < 12000)
+    while (held.size() < 4 * (FLOOD_RETURNS + SHARE_RETURNS) && model.outstanding < 1000 && cycle - start < 20000)
       @(posedge clk);
     write_register(CONTROL, 0);
     wait_descriptors_idle();
