@@ -33,6 +33,26 @@ synth = "$c0_dir/1_2_yosys.v"
 def = "$c0_dir/6_final.def"
 gds = "$c0_dir/6_final.gds"
 
+# POWER RULES
+# The design's bench with the record bank and counter gate rules bound to the macros and gates.
+[[extra_bench]]
+top = "pte_rules_tb"
+files = ["build/b1/source/tb/pte_model.sv", "build/b1/source/tb/pte_tb.sv", "tests/pte_rules_tb.sv"]
+plusargs = [
+    "+test=workload",
+    "+test=burst",
+    "+test=ready_dips",
+    "+test=slot_races",
+    "+test=health",
+    "+test=same_bank",
+    "+test=axi_phase",
+    "+test=core_reset",
+    "+test=axi_reset",
+    "+test=both_resets +seed=3",
+    "+test=backpressure",
+    "+test=random +seed=1",
+]
+
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "views/c0/*.lef"
