@@ -743,6 +743,45 @@ probes_per_kcycle N`` and ``FIGURE filtered_per_kcycle N``. The pool of 1,024
 slots limits the probe rate to 1,024 per round trip. A burst beyond the
 lossless one drops returns, and each drop is counted in ``returns_dropped``.
 
+Power rules
+===========
+
+The engine spends no memory or clock power on work that no user asked for.
+Two rules state this for the record banks and the event counters, in every
+grade. No port shows them, so the testbench checks them at the pins of the
+record bank macros and at the enables of the counters' clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Rule
+     - Requirement
+   * - ``record_bank_access``
+     - A record bank is enabled only in a cycle in which it is written
+       (initialization or an update's write), or read for data that a user
+       takes. Such a read is either an update's read, whose write to the same
+       word follows two cycles later, or a record-window read for a
+       RECORD_DATA read over AXI.
+   * - ``counter_gate``
+     - A counter's clock gate opens only in a cycle in which that counter
+       counts, clears or resets.
+
+Once the core reset has reached the logic, the rules bound what the banks and
+gates do by what the ports show:
+
+- The record bank reads that no write of the same word follows two cycles
+  later never outnumber the RECORD_DATA reads taken. A core reset that comes
+  while a RECORD_DATA read waits for its response allows one more, because
+  the read is made again after initialization. A read that a core reset cuts
+  off within three cycles is not counted.
+- From the response of one read of counter *k* to the read address of the
+  next, the gate of counter *k* opens at most as often as the count grows,
+  because every opening without a clear or reset adds at least 1. After a
+  core reset the count starts at zero when the reset releases the logic. A
+  COUNTER_CLEAR write ends the bound, and it starts again at the first read
+  whose address is taken at or after the write's response.
+
 Requests that meet
 ==================
 
