@@ -46,6 +46,13 @@ package pte_rules_pkg;
     return -1;
   endfunction
 
+  // The instance that a bound checker sits in.
+  function automatic string parent(string text);
+    for (int i = text.len() - 1; i > 0; i--)
+      if (text[i] == ".") return text.substr(0, i - 1);
+    return text;
+  endfunction
+
   function automatic bit contains(string text, string key);
     for (int i = 0; i + key.len() <= text.len(); i++)
       if (text.substr(i, i + key.len() - 1) == key) return 1;
@@ -74,7 +81,7 @@ module record_bank_rule (
   longint   read_cycle [3];
 
   initial begin
-    name = $sformatf("%m");
+    name = parent($sformatf("%m"));
     record_bank = contains(name, "filter_unit.g_bank[") && contains(name, "u_bank.memory");
     if (record_bank) record_banks_found++;
   end
