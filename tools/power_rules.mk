@@ -38,6 +38,7 @@ POWER_RULES_NETLIST_c0_final = $(POWER_RULES_BUILD)/c0/results/asap7/pte/base/6_
 POWER_RULES_BENCH_DIR = $(if $(filter a0 b0,$(GRADE)),$(PROJECT_DIR)/tb,$(B1_SOURCE_DIR)/tb)
 POWER_RULES_BENCH = $(POWER_RULES_BENCH_DIR)/pte_model.sv $(POWER_RULES_BENCH_DIR)/pte_tb.sv $(PROJECT_DIR)/tests/pte_rules_tb.sv
 POWER_RULES_SOURCE = $(if $(filter a0 b0,$(GRADE)),,$(B1_SOURCE_DIR)/patched)
+POWER_RULES_RTL_DIR = $(if $(filter a0 b0,$(GRADE)),$(PROJECT_DIR)/rtl,$(B1_SOURCE_DIR)/rtl)
 POWER_RULES_RUN = $(TOOLS_DIR)/power_rules.sh $(POWER_RULES_DESIGN_$(GRADE))
 
 .PHONY: power-rules-rtl power-rules-gates power-rules-netlists power-rules-faults
@@ -71,7 +72,7 @@ power-rules-gates: $(POWER_RULES_CELLS)/cells.stamp $(POWER_RULES_SOURCE)
 POWER_RULES_NETLISTS = a0_synth a0_final b0_synth b0_final b1_synth b1_final rect_synth rect_final c0_synth c0_final
 
 power-rules-netlists:
-	@failed=""; \
+	@mkdir -p $(POWER_RULES_OUT); failed=""; \
 	for item in $(POWER_RULES_NETLISTS); do \
 		$(MAKE) --no-print-directory power-rules-gates GRADE=$${item%_*} NETLIST=$${item#*_} \
 			> $(POWER_RULES_OUT)/$$item.log 2>&1 || failed="$$failed $$item"; \
@@ -80,21 +81,22 @@ power-rules-netlists:
 	if [ -n "$$failed" ]; then echo "power rules failed on:$$failed"; exit 1; fi
 
 # FAULTS
-# Each patch in tests/cases remakes one surviving mutant on a copy of the RTL, and every run of the
-# bench on that copy must fail with the rule that the patch breaks.
+# Each patch in tests/cases remakes one surviving mutant on a copy of the grade's RTL, and every run
+# of the bench on that copy must fail with the rule that the patch breaks.
 POWER_RULES_FAULTS = record_bank_idle_read:record_bank_access counter_gate_open:counter_gate
 
-power-rules-faults:
+power-rules-faults: $(POWER_RULES_SOURCE)
 	@failed=""; \
 	for fault in $(POWER_RULES_FAULTS); do \
-		name=$${fault%%:*}; rule=$${fault#*:}; copy=$(POWER_RULES_OUT)/faults/$$name; \
-		rm -rf $$copy; mkdir -p $$copy; cp -r $(PROJECT_DIR)/rtl $$copy/; \
+		name=$${fault%%:*}; rule=$${fault#*:}; copy=$(POWER_RULES_OUT)/faults/$(GRADE)_$$name; \
+		rm -rf $$copy; mkdir -p $$copy; cp -r $(POWER_RULES_RTL_DIR) $$copy/; \
 		patch -d $$copy -p1 --no-backup-if-mismatch < $(PROJECT_DIR)/tests/cases/$$name.patch > /dev/null || exit 1; \
-		! diff -rq $(PROJECT_DIR)/rtl $$copy/rtl > /dev/null || exit 1; \
+		! diff -rq $(POWER_RULES_RTL_DIR) $$copy/rtl > /dev/null || exit 1; \
+		rtl=""; for file in $(shell python3 $(TOOLS_DIR)/rtl_files.py $(POWER_RULES_DESIGN_$(GRADE))); do \
+			rtl="$$rtl $$copy/rtl/$$(basename $$file)"; done; \
 		EXPECT_RULE=$$rule $(POWER_RULES_RUN) $$copy/runs 0 $(PROJECT_DIR)/rtl/models/*.sv \
-			$(POWER_RULES_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-			$$(python3 $(TOOLS_DIR)/rtl_files.py $(POWER_RULES_DESIGN_a0) | tr ' ' '\n' | sed "s#^#$$copy/#") \
-			$(POWER_RULES_BENCH) > $$copy/run.log 2>&1 || failed="$$failed $$name"; \
+			$(POWER_RULES_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v $$rtl $(POWER_RULES_BENCH) \
+			> $$copy/run.log 2>&1 || failed="$$failed $$name"; \
 		echo "$$name ($$rule):"; cat $$copy/runs/results.txt; tail -n 2 $$copy/run.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "faults not caught:$$failed"; exit 1; fi

@@ -66,8 +66,10 @@ done | tee "$out/results.txt"
 total=$(wc -l < "$out/results.txt")
 failed=$(grep -c -E '^(FAIL|MISSED) ' "$out/results.txt" || true)
 echo "$total runs, $failed failed, $wall s with $jobs at a time, period $period ns"
+verdict="POWER RULES"
+[ -n "$expect" ] && verdict="FAULT $expect"
 if [ "$failed" -ne 0 ]; then
-    echo "POWER RULES FAIL"
+    echo "$verdict FAIL"
     exit 1
 fi
-echo "POWER RULES PASS"
+echo "$verdict PASS"
