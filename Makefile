@@ -10,6 +10,7 @@ include tools/rect.mk
 include tools/c0.mk
 -include tools/checks.mk
 include tools/bench.mk
+include tools/power_rules.mk
 include tools/ci.mk
 -include model/model.mk
 
