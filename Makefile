@@ -8,6 +8,7 @@ include tools/eco.mk
 include tools/b1.mk
 include tools/rect.mk
 include tools/c0.mk
+include tools/mutant22.mk
 -include tools/checks.mk
 include tools/bench.mk
 include tools/power_rules.mk
