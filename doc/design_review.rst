@@ -13,7 +13,8 @@ DR-1 to DR-6 come from the first reading. DR-7 to DR-12 come from a second
 reading of the fixed plan, DR-13 from the protocol models, which follow the
 RTL cycle by cycle, DR-14 from the testbench and DR-15 from the mutants. R-10
 comes from a review of the released specification and is fixed in the third
-grade, B1, and R-13 and R-14 from reviews of B1's layout. RT-1 to RT-5 come from a
+grade, B1, and R-13 and R-14 from reviews of B1's layout. R-15 comes from a
+reading of the testbench after C0's sign-off failed on one of its cases. RT-1 to RT-5 come from a
 reading of the plan's section on the rectangular derivative before its first
 layout, against the requirements and the derivative's own targets. FG-1 to
 FG-5 come from a reading of the plan's section on the faster grade C0 against
@@ -230,6 +231,32 @@ fail with its own error.
        cause, the detour to the held join is. B1 stays as released.
      - Runs b1-eco-5 and signoff-r14 (``make b1-held``, record of B1's ECO,
        section *Gates chosen together*)
+   * - R-15
+     - high
+     - The case ``rtt_saturates`` in ``test=backpressure`` holds one return
+       for 70,000 cycles and expects the smoothed RTT at its ceiling of
+       16,383 units (65.5 us). The testbench advances NIC time by the period,
+       so the hold is 68.6 us at 980 ps and 66.0 us at 943 ps but 60.8 us at
+       869 ps, where the RTL and the reference model rightly keep 15,208
+       units. The case tested saturation only at 936 ps or more, and it
+       failed C0's sign-off on correct RTL.
+     - The hold is ``cycles_for_units(17150)``, 68.6 us at any period, and
+       the case first checks that 17,150 units lie within the timeout less
+       64 units, so that the late return never races its slot's timeout. The
+       check itself is unchanged. The run's watchdog follows the largest
+       timeout. Every other fixed count of cycles in the testbench was read
+       and is either derived from the period or counts cycles of the design.
+       A probe at 0.800 and 1.100 ns found one more case that depends on
+       alignment: ``lane_wait_bound`` filled its held returns at full rate,
+       which could take every slot of two slot banks, and the lanes then
+       dropped returns that the case counts as kept (seeds 2 to 5 fail the
+       same way at 980 ps). The fill now runs at half rate, as the
+       specification's rates assume returns spread over the slot banks.
+     - Probe runs probe-800-0 to -3 and probe-1100-0 to -3, runs
+       bench-869, -943 and -980 (starts 0 to 3), rtt-saturates-fault (a copy
+       whose round trip saturates at 14'h3ffe fails the case at 869 ps), the
+       function runs signoff-r15-gates-a0, -b0, -b1 and -rect and C0's whole
+       run signoff-c0-r15 (record *The testbench at every period*)
    * - RT-1
      - high
      - In a 206.28 um die the VSS strap on M9 whose centre lies inside the
@@ -385,7 +412,10 @@ those of the sign-off's draw.
    * - 22
      - The core bridge's ``record_owed`` never rises.
      - No, see *Record read owed after an AXI reset*.
-     - the reasoning below
+     - the reasoning below, not proved: from reset, with the register
+       block, the bridge, the crossbar and the filters, the equivalence
+       checker gave no answer in 1,938 s (run mutant22-proof), while the
+       same job finds a copy in which ``record_busy`` never rises in 4 s
    * - 94
      - The register block raises ``s_axi_arready`` in every idle cycle
        instead of every other one, and also in the cycle after it has taken
@@ -396,12 +426,15 @@ those of the sign-off's draw.
      - every run with an AXI read, check ``one_read_at_a_time``
    * - 98
      - Record bank 0 of filter 0 is enabled in every cycle.
-     - No, see *Idle reads and idle clocks*.
-     - the reasoning below
+     - No, see *Idle reads and idle clocks*. It breaks the power rule
+       ``record_bank_access`` of the specification.
+     - the power rules testbench (``tests/pte_rules_tb.sv``), every run
    * - 105
      - The clock gate of counter 5 (``returns_good``) is always open.
-     - No, see *Idle reads and idle clocks*.
-     - the reasoning below
+     - No, see *Idle reads and idle clocks*. It breaks the power rule
+       ``counter_gate`` of the specification.
+     - the power rules testbench, every run that reads counter 5 after an
+       idle stretch
 
 The bench checks the same rule for writes: ``s_axi_awready`` and
 ``s_axi_wready`` stay low while a write whose address or data they took
@@ -413,6 +446,18 @@ mutants over all modules and 18 of 20 in control logic, on the same draw.
 Mutant 11 failed ``test=same_bank`` and mutant 94 ``test=core_reset``.
 Mutants 22, 98 and 105 survive, and coverage stayed at 100% of lines and
 branches.
+
+The specification now states the power rules that mutants 98 and 105 break
+(section *Power rules*), and the power rules testbench checks them on every
+run at the record banks' pins and the counters' gate enables. With it as the
+extra testbench of each grade, the function runs of the corrected testbench
+(signoff-r15-mut-a0, -b0, -b1, -rect and C0's signoff-c0-r15) caught 29 of 30
+mutants over all modules and 20 of 20 in control logic, with 98 and 105 (97
+and 105 in C0's draw, whose file paths differ) caught in
+``pte_rules_tb.test=core_reset``. The design's own testbench alone still
+catches 29 of 30 and 18 of 20, and only that figure counts at a release, so
+98 and 105 will show as survivors in a release run. Mutant 22 survives, not
+proved.
 
 Record read owed after an AXI reset
 -----------------------------------
@@ -451,9 +496,11 @@ can show the stuck ``record_owed``. ``test=axi_reset`` reaches this case
 (``record_read_across_axi_reset`` drops the reset pin at the ``axi_clk``
 edge that takes the read address or one or two cycles later, during a burst
 on the record's bank), and its reads after the reset return their own
-records. We did not
-prove the argument with a tool. The filter pipeline model does not hold the
-bridge or the AXI side, so it cannot check it.
+records. An attempt to prove the argument with the equivalence checker,
+from reset and with the register block, the bridge, the crossbar and the
+filters in full, ended with no answer after 1,938 s of its 2,700 s budget
+(run mutant22-proof), so the argument stays unproved. The filter pipeline
+model does not hold the bridge or the AXI side, so it cannot check it.
 
 Idle reads and idle clocks
 --------------------------
@@ -478,12 +525,16 @@ stores the value that the counter already holds. The sequence of counts,
 and every counter read, is unchanged, and only the clock power of the
 counter's 32 flops grows.
 
-No port shows either mutant. A white-box assertion on the macro enable or
-on the gate enable would, but the sign-off's bench may not reach inside the
-design (its design check counts such places and allows none), and the
-mutants check runs the bench on a flat netlist in which the RTL's
-hierarchical names do not exist. The bench therefore has no such assertion,
-and both mutants stay as survivors. The sign-off's rule that sets aside a
-change of a RAM's pins while idle describes mutant 98, but neither signoff-5
-nor function-1 applied it. The sign-off's proof that a power-saving enable
-changes no output did not finish for either mutant within its time limit.
+No port shows either mutant, but each breaks a power rule that the
+specification now states (section *Power rules*): a record bank is enabled
+only for a write or for a read whose data a user takes, and a counter's clock
+gate opens only when that counter counts, clears or resets. The design's own
+testbench may not reach inside the design (the sign-off's design check
+counts such places and allows none), so the rules are checked by a second
+testbench, ``tests/pte_rules_tb.sv``, which wraps the first and binds its
+checkers to the macro and clock gate cells by type. The cells and their
+instance names are the same in the RTL, in the mutants' flat netlist and in
+both netlists of every grade, so the checks hold on all of them (runs
+power-rules-netlists and power-rules-faults, record *Power rules*). The
+sign-off counts that testbench for coverage and mutants but not at a
+release, and its gate simulation runs only the design's own testbench.
