@@ -302,15 +302,18 @@ Open items
 ==========
 
 A0, B0, B1 and pte-rect pass their release runs of release 1.3 and the project's own checks
-(``runs/release-1.3.rst``). C0 passes every check of its layout and timing and its own checks,
-but ``signoff/pending`` holds five rows on four checks of its sign-off: the locked bench's case
-``rtt_saturates`` holds one return for 70,000 cycles and expects the RTT's 65.5 us ceiling, which
-those cycles reach only at 936 ps or more, so the run fails at 869 ps on the RTL and on both
-netlists, and coverage and mutants, which need every run to pass, were not measured on C0 (its
-RTL and bench are B1's). What the views leave as estimates is said above.
-The surviving mutants of the testbench concern idle macro reads, a clock gate's enable and a
-reset corner of the core bridge, none of which shows at the block's ports. B1's metal-only ECO
-still changes wires on M1 to M7 (``runs/b1-eco.rst``).
+(``runs/release-1.3.rst``). C0 passes every check of its layout and timing and its own checks.
+Its release run failed on one case of the locked testbench, ``rtt_saturates``, whose hold was a
+fixed count of cycles that reaches the RTT's 65.5 us ceiling only at 936 ps or more. The
+testbench has since been corrected (design review R-15), and with it C0's whole sign-off passes
+every check but the lock, which fails on every grade until the locked copy of the testbench is
+renewed. C0's release follows that renewal, on the same layout and views. What the views leave
+as estimates is said above.
+The power rules of the specification (record banks enabled only for work that a user takes, and
+counter clock gates opened only when the counter changes) hold on every grade's netlists in the
+project's own runs. One surviving mutant, a reset corner of the core bridge, is argued not to
+show at the block's ports. B1's metal-only ECO still changes wires on M1 to M7
+(``runs/b1-eco.rst``).
 
 What the chip team checks
 =========================

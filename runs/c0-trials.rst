@@ -263,3 +263,9 @@ c0-1 met every layout and timing target at its first layout, with A0's floorplan
 trees balanced as in A0, so no other macro arrangement, bank skew or RTL patch was tried and
 ``eco/c0`` holds no patch. It became the layout that ``make c0`` builds. Its verdict stays open on
 the locked bench's case ``rtt_saturates``, which assumes a period of at least 936 ps.
+
+Later, the testbench was corrected so that ``rtt_saturates`` holds its return 17,150 units at any
+period (design review R-15, record *The testbench at every period*). C0's whole sign-off of the
+same layout, run signoff-c0-r15, then passed every check but the lock, which fails because the
+corrected bench differs from its locked copy, with the figures of signoff-c0. The five pending
+rows are gone.
