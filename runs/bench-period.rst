@@ -320,5 +320,30 @@ C0's sign-off printed "the runs took 43 s in all; over 40 s makes gatesim and mu
 The machine's load average was near 12 during these runs: A0's 12 runs took 33.5 s of processor
 time against 28 to 30 s in earlier runs of the same testbench, for 0.9% more simulated time.
 
-Not run here: gatesim, coverage and mutants on any grade, and the testbench on netlists. The rows
-of ``signoff/pending`` are unchanged.
+The five rows of ``signoff/pending`` for C0 were then removed. With the corrected testbench the
+sign-off's function checks passed on every grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Verdict
+   * - signoff-r15-gates-a0, -b0, -b1, -rect
+     - design, bench, gatesim (both netlists, three random starts and all ones)
+     - every check passed on each grade (gatesim 336 to 389 s)
+   * - signoff-r15-mut-a0, -b0, -b1, -rect
+     - coverage, mutants, with the power rules testbench as extra testbench
+     - every check passed: lines and branches 100%, mutants 29 of 30 and 20 of 20
+   * - signoff-c0-r15
+     - C0's whole sign-off
+     - SIGNOFF FAIL pte-c0 (not signed off): 29 passed; failed: lock
+
+The lock fails because ``tb/pte_tb.sv`` differs from its
+locked copy, and the sign-off does not let the lock stand open as a pending row:
+
+::
+
+   FAIL  lock         2 of 3 items passed, 0 s
+           fail files: 1 of 6 locked files are missing or changed: tb/pte_tb.sv
+   SIGNOFF FAIL pte-c0 (not signed off): 29 passed; failed: lock; not applicable: frozen, antenna, levels, faults

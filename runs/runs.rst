@@ -330,3 +330,79 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - 0
      - 51,592, 555 spares and ties
      - the same figures as signoff-c0; see runs/c0-trials.rst
+   * - probe-800-0 to -3, probe-1100-0 to -3, bench-869, -943 and -980 (starts 0 to 3)
+     - the design's bench on the RTL at 0.800, 0.869, 0.943, 0.980 and 1.100 ns, each from the
+       zero start and three random ones (``make bench-period``), before and after the correction
+       of review R-15; 0.800 and 1.100 ns are a probe, no grade's period. Before: backpressure
+       fails at 0.800 and 0.869 ns, same_bank at 1.100 ns; after: 48 of 48 runs pass at every
+       period
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL
+     - see runs/bench-period.rst
+   * - rtt-saturates-fault
+     - test=backpressure at 869 ps on a copy of the RTL whose round trip saturates at 14'h3ffe:
+       the run fails on rtt_saturates, as it must
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL
+     - see runs/bench-period.rst
+   * - signoff-r15-gates-a0, -b0, -b1, -rect
+     - sign-off --only design,bench,gatesim with the corrected bench on the release 1.3 layouts:
+       PASS on each grade, every run on both netlists from three random starts and all ones
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release 1.3 layouts
+     - commit b336374
+   * - signoff-r15-mut-a0, -b0, -b1, -rect
+     - sign-off --only coverage,mutants with the corrected bench and the power rules bench: PASS
+       on each grade, lines and branches 100%, mutants 29 of 30 and 20 of 20 (98 and 105, 97 and
+       105 on B1 and pte-rect, caught by the power rules bench; 22 survives)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL
+     - commit ac6f47a (A0, B0) and 35ede18 (B1, pte-rect), equal in every design and bench file
+   * - signoff-c0-r15
+     - whole sign-off of C0 (the layout of c0-1) with the corrected bench and the power rules
+       bench: SIGNOFF FAIL pte-c0, 29 passed, failed: lock; mutants 29 of 30 and 20 of 20,
+       coverage 100%
+     - +24.1 (869 ps)
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 51,592, 555 spares and ties
+     - the figures of signoff-c0; commit ac6f47a
+   * - power-rules-netlists, power-rules-faults
+     - the power rules bench on both netlists of every grade (three starts of 12 runs each) and
+       on copies of A0's and C0's RTL with mutants 98 and 105
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - netlists of release 1.3
+     - see runs/power-rules.rst
+   * - mutant22-proof, mutant22-proof-fault
+     - equivalence of mutant 22 and the RTL from reset, at the scope of the register block,
+       bridge, crossbar and filters: no answer (exit 2) after 1,938 s; the fault copy differs in
+       4 s (exit 1)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL
+     - see runs/mutant22-proof.rst
