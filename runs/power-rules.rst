@@ -150,8 +150,16 @@ four-state start.
      - C0 (B1's RTL), 869 ps
      - coverage and mutants open, not measured. 11 runs of the rules bench pass with no POWER
        RULE message. ``test=backpressure`` fails in both benches on the case ``rtt_saturates``
-       (review finding R-15, in ``signoff/pending``), and these two checks need every run to
-       pass.
+       of the bench before its correction (review finding R-15), and these two checks need
+       every run to pass.
+   * - signoff-r15-mut-a0, -b0, -b1, -rect
+     - each grade's RTL and period, corrected bench
+     - coverage and mutants pass on every grade, lines and branches 100%, mutants 29 of 30 and
+       20 of 20.
+   * - signoff-c0-r15
+     - C0, 869 ps, corrected bench, whole sign-off
+     - every check passes but the lock; coverage 100% of lines and branches, mutants 29 of 30
+       and 20 of 20.
    * - power-rules-rtl
      - A0, B0, B1, pte-rect
      - 12 of 12 runs pass on each, in 31 to 54 s with four at a time.
@@ -257,6 +265,52 @@ failure and the rules' summary:
     BENCH FAIL (1 bench errors, 0 model errors)
     RULES SUMMARY record banks 8, update reads 2852, window reads 34 of 34 allowed; counter gates 12, counter reads checked 29, skipped 0
 
+The same target then ran in the project's build on the corrected bench (review R-15), run
+power-rules-netlists of commit ac6f47a, in 54 minutes with four runs at a time. Every run of the
+360 passed, C0's ``test=backpressure`` included, with no POWER RULE message:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - Grade
+     - Synthesized
+     - Time
+     - Final
+     - Time
+   * - A0, 980 ps
+     - 36 of 36
+     - 171 s
+     - 36 of 36
+     - 551 s
+   * - B0, 943 ps
+     - 36 of 36
+     - 167 s
+     - 36 of 36
+     - 463 s
+   * - B1, 943 ps
+     - 36 of 36
+     - 137 s
+     - 36 of 36
+     - 427 s
+   * - pte-rect, 943 ps
+     - 36 of 36
+     - 136 s
+     - 36 of 36
+     - 474 s
+   * - C0, 869 ps
+     - 36 of 36
+     - 162 s
+     - 36 of 36
+     - 517 s
+
+::
+
+    PASS   start0.test=backpressure                72s  record banks 8, update reads 2852, window reads 34 of 34 allowed; counter gates 12, counter reads checked 29, skipped 0
+
+The fault runs were repeated there as well (``make power-rules-faults`` with ``GRADE=a0`` and
+``GRADE=c0``), and each patch was caught in 12 of 12 runs on each grade.
+
 Fault runs
 ==========
 
@@ -322,6 +376,19 @@ Mutants
      - not measured
      - not measured
      - not run (R-15)
+   * - A0, B0, signoff-r15-mut-a0, -b0 (corrected bench)
+     - 29
+     - 20
+     - caught, caught (``pte_rules_tb.test=core_reset``)
+   * - B1, pte-rect, signoff-r15-mut-b1, -rect (corrected bench)
+     - 29
+     - 20
+     - caught, caught (97 and 105; ``pte_rules_tb.test=core_reset`` on B1,
+       ``pte_rules_tb.test=ready_dips`` on pte-rect)
+   * - C0, signoff-c0-r15 (corrected bench)
+     - 29
+     - 20
+     - caught, caught (97 and 105, ``pte_rules_tb.test=core_reset``)
 
 B1's patched RTL moves the draw by one, so on pte-rect the idle bank read is mutant 97, and
 mutant 98 is another one, which the design's bench catches. B1 and C0 have the same RTL and so
@@ -338,9 +405,6 @@ What is left open
 - At a release the sign-off counts only the design's own bench for mutants, so 98 and 105 stay
   survivors there. The rules cannot move into that bench, because a ``bind`` in ``tb/`` fails the
   design check ``bench/inside``, and the bench sees no port that either mutant changes.
-- C0's coverage and mutants are not measured until the bench's case ``rtt_saturates`` is
-  corrected (R-15). The rules bench itself passes every other run at 869 ps, on the RTL and both
-  netlists, and catches both faults there.
 - The netlist runs start the memories at x, not at random, and a random memory content was not
   tried on the netlists.
 - ``record_bank_access`` bounds the window reads of all eight banks together, not bank by bank,
@@ -348,4 +412,4 @@ What is left open
   record, which the bench's record checks see.
 - ``counter_gate`` judges a counter only between two reads that no reset or clear met, and only
   where the bench reads it. Openings between a read's address and its response are judged at the
-  next read, and those before the last read of a run are never judged.
+  next read, and those after the last read of a run are never judged.
