@@ -453,8 +453,8 @@ run at the record banks' pins and the counters' gate enables. With it as the
 extra testbench of each grade, the function runs of the corrected testbench
 (signoff-r15-mut-a0, -b0, -b1, -rect and C0's signoff-c0-r15) caught 29 of 30
 mutants over all modules and 20 of 20 in control logic, with 98 and 105 (97
-and 105 in C0's draw, whose file paths differ) caught in
-``pte_rules_tb.test=core_reset``. The design's own testbench alone still
+and 105 in the draw of B1, pte-rect and C0, whose RTL is the patched copy)
+caught by the power rules testbench. The design's own testbench alone still
 catches 29 of 30 and 18 of 20, and only that figure counts at a release, so
 98 and 105 will show as survivors in a release run. Mutant 22 survives, not
 proved.
