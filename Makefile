@@ -114,38 +114,23 @@ early: place
 # The sign-off's function checks, the flow through placement with its own checks, equivalence of the
 # placed netlist, the early sign-off and the floorplan check, then the flows of pte-rect and C0
 # through placement, each with its floorplan check and early sign-off. Each step is counted, and
-# the run fails if any step failed.
-# The bench differs from its locked copy until that copy is renewed (design review R-15), and the
-# sign-off lets no lock stand open in signoff/pending. A step whose sign-off fails on the lock and
-# on nothing else is therefore counted as open, not failed, and its lines are printed.
+# the run fails if any step failed, a failed lock included.
 CI_STEPS = ci-function ci-place ci-equivalence ci-early ci-floorplan ci-rect-floorplan ci-rect-early \
 	ci-c0-floorplan ci-c0-early
-CI_LOCK_ONLY = grep -q -E '^SIGNOFF FAIL .*: [0-9]+ passed; failed: lock(;|$$)' $(1) && \
-	! grep -E '^FAIL ' $(1) | grep -q -v -E '^FAIL +lock '
 
 ci:
 	@mkdir -p $(CI_OUT)
-	@passed=0; open=0; failed=0; \
+	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		log=$(CI_OUT)/$$step.log; \
 		if $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
 			passed=$$((passed + 1)); echo "PASS $$step"; \
-		elif $(call CI_LOCK_ONLY,$$log); then \
-			open=$$((open + 1)); echo "OPEN $$step, failed on the lock alone"; grep -E '^(FAIL|SIGNOFF)|^ +fail ' $$log; \
 		else \
 			failed=$$((failed + 1)); echo "FAIL $$step"; tail -n 40 $$log; \
 		fi; \
 	done; \
-	echo "$$passed passed, $$open open on the lock, $$failed failed"; \
+	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-
-# The rule must count a sign-off that fails on the lock alone as open, and one that also fails
-# on sdc as failed. The first case is the verdict lines of the early sign-off of A0 from a CI run
-# of commit e00cef8; the second is the same lines with sdc failed by hand.
-.PHONY: ci-lock-rule-fault
-ci-lock-rule-fault:
-	$(call CI_LOCK_ONLY,tests/cases/ci_lock_only.log)
-	! { $(call CI_LOCK_ONLY,tests/cases/ci_lock_and_sdc.log); }
 
 .PHONY: $(CI_STEPS)
 ci-function:
