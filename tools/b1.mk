@@ -29,14 +29,20 @@ SUM_b1 = $(PROJECT_DIR)/flow/b1_eco.tcl $(PROJECT_DIR)/flow/b1_loss_terms.tcl $(
 SUM_b1_start = $(B1_START)/6_final.odb $(B1_START)/6_final.def
 
 $(FLOW_STAMPS)/b1_start.sum: $(B1_START)/6_final.odb FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(SUM_b1_start) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@mkdir -p $(@D)
+	+@cd $(PROJECT_DIR) && sha256sum $(patsubst $(PROJECT_DIR)/%,%,$(SUM_b1_start)) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # SYNTHESIS OF THE PATCHED RTL
+# Redone when the patched RTL, the constraints or the synthesis script change content. The patched
+# copy is made again first whenever any frozen file or patch changes, the bench's included, but a
+# change to the bench alone leaves this sum as it was.
 B1_RTL = $(shell python3 $(TOOLS_DIR)/rtl_files.py $(PROJECT_DIR)/designs/b1.json)
+SUM_b1_synth = $(B1_RTL) $(PROJECT_DIR)/constraints/func.sdc $(TOOLS_DIR)/synth.tcl
 
-$(B1_SYNTH)/1_2_yosys.v: $(B1_SOURCE_DIR)/patched $(FLOW_STAMPS)/synth.sum
+$(FLOW_STAMPS)/b1_synth.sum: $(B1_SOURCE_DIR)/patched
+
+$(B1_SYNTH)/1_2_yosys.v: $(FLOW_STAMPS)/b1_synth.sum
 	mkdir -p $(B1_SYNTH)
 	cd $(PROJECT_DIR) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(B1_SYNTH) REPORTS_DIR=$(B1_SYNTH) \
 	SDC_FILE=$(PROJECT_DIR)/constraints/func.sdc FILTER_PIPES=$(FILTER_PIPES) NUM_CORES=$(THREADS) \

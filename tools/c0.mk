@@ -17,10 +17,11 @@ C0_MAKE = $(MAKE) -f $(TOOLS_DIR)/tools.mk $(C0_SETTINGS)
 
 # STAGES
 # make c0-place, c0-cts and so on stop at a stage; make c0 goes to GDS and draws the picture.
+# The stages run in a make of their own, which runs even under make -n (+) in the same dry-run mode.
 C0_STAGES = synth floorplan place cts grt route finish check-floorplan place-timing path-classes
 .PHONY: c0 c0-clean $(C0_STAGES:%=c0-%)
 $(C0_STAGES:%=c0-%): c0-%: $(B1_SOURCE_DIR)/patched
-	$(C0_MAKE) $*
+	+$(C0_MAKE) $*
 
 c0: c0-finish $(PROJECT_DIR)/doc/layout_c0.png
 

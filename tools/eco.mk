@@ -28,9 +28,9 @@ SUM_eco = $(PROJECT_DIR)/flow/eco_round.tcl $(PROJECT_DIR)/flow/eco_extract.tcl 
 SUM_eco_start = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def
 
 $(FLOW_STAMPS)/eco_start.sum: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(SUM_eco_start) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@mkdir -p $(@D)
+	+@cd $(PROJECT_DIR) && sha256sum $(patsubst $(PROJECT_DIR)/%,%,$(SUM_eco_start)) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A missing A0 database is built first; its DEF follows from it by tools.mk's rule.
 $(FLOW_RESULTS)/6_final.odb:

@@ -18,10 +18,11 @@ RECT_MAKE = $(MAKE) -f $(TOOLS_DIR)/tools.mk $(RECT_SETTINGS)
 
 # STAGES
 # make rect-place, rect-cts and so on stop at a stage; make rect goes to GDS and draws the picture.
+# The stages run in a make of their own, which runs even under make -n (+) in the same dry-run mode.
 RECT_STAGES = synth floorplan place cts grt route finish check-floorplan place-timing
 .PHONY: rect rect-clean $(RECT_STAGES:%=rect-%)
 $(RECT_STAGES:%=rect-%): rect-%: $(B1_SOURCE_DIR)/patched
-	$(RECT_MAKE) $*
+	+$(RECT_MAKE) $*
 
 rect: rect-finish $(PROJECT_DIR)/doc/layout_rect.png
 

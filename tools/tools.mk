@@ -58,7 +58,10 @@ FINISH_SETTINGS = $(PROJECT_DIR)/flow/final_report.tcl
 STAMPS = $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place $(FLOW_STAMPS)/cts $(FLOW_STAMPS)/finish
 
 # Each stage's inputs are summed, and a sum file is rewritten only when a sum changes, so a stage
-# is redone when its inputs' content changes and not when only their dates do.
+# is redone when its inputs' content changes and not when only their dates do. The sums are made
+# even under make -n (the lines that start with +), and make then reads the sum file's date again,
+# so that make -n lists only the stages whose inputs changed content. A sum names each file by its
+# path in the project, so a clone in another folder sums the same.
 SUM_synth = $(RTL_FILES) $(PROJECT_DIR)/constraints/func.sdc $(TOOLS_DIR)/synth.tcl
 SUM_floorplan = $(FLOORPLAN_SETTINGS)
 SUM_place = $(PLACE_SETTINGS)
@@ -66,9 +69,9 @@ SUM_cts = $(CTS_SETTINGS)
 SUM_finish = $(FINISH_SETTINGS)
 
 $(FLOW_STAMPS)/%.sum: FORCE
-	@mkdir -p $(@D)
-	@cd $(PROJECT_DIR) && sha256sum $(SUM_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@mkdir -p $(@D)
+	+@cd $(PROJECT_DIR) && sha256sum $(patsubst $(PROJECT_DIR)/%,%,$(SUM_$*)) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE
 FORCE:
@@ -91,31 +94,33 @@ $(FLOW_STAMPS)/finish: $(FLOW_STAMPS)/finish.sum
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
 # LAYOUT
-# Each stage leaves a DEF beside its database, for tools that can't read the flow's .odb.
+# Each stage leaves a DEF beside its database, for tools that can't read the flow's .odb. The
+# flow's own make runs even under make -n (+), in the same dry-run mode, so that make -n lists the
+# flow's steps that would run and not every stage.
 .PHONY: floorplan place cts grt route finish flow-clean
 floorplan: synth $(STAMPS)
-	$(FLOW) floorplan
+	+$(FLOW) floorplan
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk $(FLOW_RESULTS)/2_floorplan.def
 
 place: floorplan
-	$(FLOW) place
+	+$(FLOW) place
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/3_place.def
 
 cts: place
-	$(FLOW) cts
+	+$(FLOW) cts
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk $(FLOW_RESULTS)/4_cts.def
 
 grt: cts
-	$(FLOW) grt
+	+$(FLOW) grt
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk $(FLOW_RESULTS)/5_1_grt.def
 
 route: grt
-	$(FLOW) route
+	+$(FLOW) route
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk $(FLOW_RESULTS)/5_route.def
 
 # The final stage writes 6_final.def itself, and the GDS is merged from it with the cells' layouts.
 finish: route
-	$(FLOW) finish
+	+$(FLOW) finish
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	echo 'read_db $<; write_def $@' > $(FLOW_WORK)/write_$*_def.tcl
