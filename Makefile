@@ -159,19 +159,23 @@ ci-c0-early: c0-place
 # B1 SOURCE
 # B1 is B0 with the loss rule's off value. Its RTL and bench are the frozen ones with the patches
 # in eco/b1 applied to a copy, which is made again when a patch or a frozen file changes content.
+# The bench runs of B1, pte-rect and C0 read the copy. Its synthesis and layout stages follow the
+# content of the patched RTL and not the copy's date, so a change to the bench alone redoes none of
+# them. The sum and the copy are made even under make -n (the lines that start with +), so that
+# make -n sums the copy that a build would read.
 SUM_b1_source = $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv) $(wildcard eco/b1/*.patch)
 
 $(FLOW_STAMPS)/b1_source.sum: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(SUM_b1_source) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@mkdir -p $(@D)
+	+@sha256sum $(SUM_b1_source) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(B1_SOURCE_DIR)/patched: $(FLOW_STAMPS)/b1_source.sum
-	rm -rf $(B1_SOURCE_DIR)
-	mkdir -p $(B1_SOURCE_DIR)
-	cp -r rtl tb $(B1_SOURCE_DIR)/
-	for patch in eco/b1/*.patch; do patch -d $(B1_SOURCE_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
+	+rm -rf $(B1_SOURCE_DIR)
+	+mkdir -p $(B1_SOURCE_DIR)
+	+cp -r rtl tb $(B1_SOURCE_DIR)/
+	+for patch in eco/b1/*.patch; do patch -d $(B1_SOURCE_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	+touch $@
 
 .PHONY: b1-source
 b1-source: $(B1_SOURCE_DIR)/patched
