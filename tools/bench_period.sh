@@ -1,7 +1,7 @@
 #!/bin/bash
 # Usage: bench_period.sh OUT_DIR
 # Settings come from the environment: BENCH_DESIGN, PERIOD_NS, STARTS, and optionally BENCH_RTL_DIR,
-# BENCH_TB_DIR, BENCH_RUNS and BENCH_JOBS.
+# BENCH_TB_DIR, BENCH_RUNS, BENCH_SEEDS and BENCH_JOBS.
 set -u
 out=$1
 project=$(cd "$(dirname "$0")/.." && pwd)
@@ -48,13 +48,18 @@ starts=" $STARTS "
 [[ "$starts" =~ \ [1-9] ]] && build obj_random --no-assert
 
 # RUNS
-# One line a run: start, name and plusargs. Every $error is reported, not only the first.
+# One line a run: start, name and plusargs. Every $error is reported, not only the first. BENCH_SEEDS,
+# when set, runs each selected run once for each traffic seed in it (+seed=N added to its plusargs).
 rm -f "$out"/*.result
 for start in $STARTS; do
     while read -r plusargs; do
         [ -n "$plusargs" ] || continue
-        name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
-        echo "$start|$name|$plusargs"
+        for seed in ${BENCH_SEEDS:--}; do
+            [ "$seed" = - ] || plusargs_seeded="$plusargs +seed=$seed"
+            [ "$seed" != - ] || plusargs_seeded="$plusargs"
+            name=$(echo "$plusargs_seeded" | sed 's/^+//; s/ +/,/g')
+            echo "$start|$name|$plusargs_seeded"
+        done
     done < "$out/runs.txt"
 done > "$out/jobs.txt"
 
@@ -90,7 +95,7 @@ tr '\n' '\0' < "$out/jobs.txt" | xargs -0 -P "${BENCH_JOBS:-4}" -I{} bash -c 'ru
 
 # SUMMARY
 cat "$out"/start*/*.result | sort -k3,3n -k4,4 > "$out/summary.txt"
-echo "bench of $BENCH_DESIGN${BENCH_RTL_DIR:+ on $BENCH_RTL_DIR}${BENCH_TB_DIR:+ with $BENCH_TB_DIR} at $PERIOD_NS ns, starts $STARTS"
+echo "bench of $BENCH_DESIGN${BENCH_RTL_DIR:+ on $BENCH_RTL_DIR}${BENCH_TB_DIR:+ with $BENCH_TB_DIR} at $PERIOD_NS ns, starts $STARTS${BENCH_SEEDS:+, seeds $BENCH_SEEDS}"
 cat "$out/summary.txt"
 runs=$(wc -l < "$out/summary.txt")
 failed=$(grep -c '^FAIL' "$out/summary.txt")
