@@ -156,6 +156,15 @@ ci-c0-floorplan: c0-place c0-check-floorplan
 ci-c0-early: c0-place
 	$(SIGNOFF) run $(CONFIG) -D variant=c0 --early $(C0_RESULTS)/3_place.def --out $(CI_OUT)/signoff-c0-early
 
+# DESIGN REVIEW R-16: THE LANE FILL AT FULL RATE
+# A probe of an open finding, not a check, and not part of CI: a copy of the testbench whose
+# lane_wait_bound fills its held returns at full rate, in test=same_bank at 980 ps with traffic
+# seeds 1 to 6 and at 1.100 ns from four starts. It prints each run's verdict and the returns that
+# the lanes dropped, and fails while any run fails.
+.PHONY: lane-fill-full-rate
+lane-fill-full-rate:
+	tests/lane_fill_probe.sh build/bench-period/lane-fill-full-rate
+
 # B1 SOURCE
 # B1 is B0 with the loss rule's off value. Its RTL and bench are the frozen ones with the patches
 # in eco/b1 applied to a copy, which is made again when a patch or a frozen file changes content.
