@@ -14,7 +14,8 @@ reading of the fixed plan, DR-13 from the protocol models, which follow the
 RTL cycle by cycle, DR-14 from the testbench and DR-15 from the mutants. R-10
 comes from a review of the released specification and is fixed in the third
 grade, B1, and R-13 and R-14 from reviews of B1's layout. R-15 comes from a
-reading of the testbench after C0's sign-off failed on one of its cases. RT-1 to RT-5 come from a
+reading of the testbench after C0's sign-off failed on one of its cases, and R-16 from the probe
+of the testbench at every period that R-15 made; R-16 is open. RT-1 to RT-5 come from a
 reading of the plan's section on the rectangular derivative before its first
 layout, against the requirements and the derivative's own targets. FG-1 to
 FG-5 come from a reading of the plan's section on the faster grade C0 against
@@ -257,6 +258,32 @@ fail with its own error.
        whose round trip saturates at 14'h3ffe fails the case at 869 ps), the
        function runs signoff-r15-gates-a0, -b0, -b1 and -rect and C0's whole
        run signoff-c0-r15 (record *The testbench at every period*)
+   * - R-16
+     - medium
+     - Open. Lanes starve behind the probe generator when two slot banks
+       are full. Failing case: ``lane_wait_bound`` in ``test=same_bank``
+       with its fill at full rate (the testbench before R-15), at 980 ps
+       with traffic seeds 2 to 5 and at 1.100 ns from every start. The held
+       returns of record bank 0 take every slot of slot banks 0 and 2. The
+       generator is ahead of lane reads in the slot-bank order and reads and
+       writes banks 1 and 3 in every cycle, so lane reads wait up to 22
+       cycles and the lanes drop returns of live paths (293 at 1.100 ns).
+       The scanner later charges each of them to its path as a loss, so the
+       health unit can clear a live path. In that state every return in
+       flight belongs to banks 1 and 3 and cannot be spread over the slot
+       banks: probes at 4 in 5 on two banks need 1.6 accesses a cycle and
+       their returns 0.8 more, against the two banks' 2. The state needs
+       only a set of dead paths that share path[2:0] and fill two slot
+       banks before their timeout, which is the engine's ordinary work, so
+       the specification's assumption that returns spread over the slot
+       banks does not hold here.
+     - None yet. The design and the locked testbench are unchanged; the
+       sign-off's testbench fills at half rate (R-15) and no case of it
+       drives the state. The full-rate fill stays runnable as a probe
+       (``make lane-fill-full-rate``), which fails while the finding is
+       open. It is not in CI or in the sign-off.
+     - Probe run lane-fill-full-rate: 8 of 10 runs fail (record *The
+       testbench at every period*, section *Lane fill at full rate*)
    * - RT-1
      - high
      - In a 206.28 um die the VSS strap on M9 whose centre lies inside the

@@ -81,7 +81,8 @@ the lane waits were read in a trace from a copy of the testbench that looks insi
 which is not kept. That failed ``bank_rotation``,
 ``issue_three_in_five`` and the counters (``returns_dropped`` 569 against 276). The same failure
 shows at 980 ps with traffic seeds 2 to 5. The RTL keeps the specification here, whose sustained
-figures assume returns spread over the slot banks. The fill now runs at half rate
+figures assume returns spread over the slot banks. (Design review R-16 later found that ordinary
+work reaches this state, so it is listed as an open miss; section *Lane fill at full rate*.) The fill now runs at half rate
 (``PACING`` gap 1), as ``fill_and_measure_banks`` already did for the same reason, with its limit
 raised from 12,000 to 20,000 cycles. It passes at every period below and at 980 ps with seeds 1
 to 6. The cost is about 5,000 cycles, and same_bank judges the issue rate in fewer cycles (3,350
@@ -347,3 +348,37 @@ locked copy, and the sign-off does not let the lock stand open as a pending row:
    FAIL  lock         2 of 3 items passed, 0 s
            fail files: 1 of 6 locked files are missing or changed: tb/pte_tb.sv
    SIGNOFF FAIL pte-c0 (not signed off): 29 passed; failed: lock; not applicable: frozen, antenna, levels, faults
+
+Lane fill at full rate
+======================
+
+Design review R-16 keeps the full-rate fill runnable as a probe: ``make lane-fill-full-rate``
+applies ``tests/cases/lane_fill_full_rate.patch`` to a copy of the testbench (``enable_probes(0)``
+in place of ``enable_probes(1)`` in ``lane_wait_bound``, nothing else), and runs
+``test=same_bank`` on A0's RTL at 980 ps with traffic seeds 1 to 6 from the zero start, and at
+1.100 ns from starts 0 to 3. For each run it gives the ``returns_dropped`` counter at the first
+counter check that failed, against the reference model's count; the difference is the returns
+of live paths that the lanes dropped. The probe is not in CI or in the sign-off, and it fails
+while any run fails.
+
+Run lane-fill-full-rate (commit 5964c61, 10 runs in 11 s on four jobs):
+
+::
+
+   period   start  run                        verdict returns_dropped                first_failure
+   980ps    0      test=same_bank,seed=1      PASS    276 (as the model)             -
+   980ps    0      test=same_bank,seed=2      FAIL    569 (model 277, 292 more)      bank_rotation
+   980ps    0      test=same_bank,seed=3      FAIL    429 (model 276, 153 more)      bank_rotation
+   980ps    0      test=same_bank,seed=4      FAIL    553 (model 276, 277 more)      bank_rotation
+   980ps    0      test=same_bank,seed=5      FAIL    577 (model 277, 300 more)      bank_rotation
+   980ps    0      test=same_bank,seed=6      PASS    276 (as the model)             -
+   1100ps   0      test=same_bank             FAIL    569 (model 276, 293 more)      bank_rotation
+   1100ps   1      test=same_bank             FAIL    569 (model 276, 293 more)      bank_rotation
+   1100ps   2      test=same_bank             FAIL    569 (model 276, 293 more)      bank_rotation
+   1100ps   3      test=same_bank             FAIL    569 (model 276, 293 more)      bank_rotation
+   lane fill at full rate: 8 of 10 runs fail (10 expected)
+
+The first failure of every failing run is ``bank_rotation`` on the descriptor port (a descriptor
+from the slot bank that the rotation did not expect), the first sign of the lanes' extra drops;
+the counter check follows. The four starts at 1.100 ns give the same counts. Seeds 1 and 6 at
+980 ps pass; their traces were not read.
