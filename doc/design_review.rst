@@ -15,7 +15,8 @@ RTL cycle by cycle, DR-14 from the testbench and DR-15 from the mutants. R-10
 comes from a review of the released specification and is fixed in the third
 grade, B1, and R-13 and R-14 from reviews of B1's layout. R-15 comes from a
 reading of the testbench after C0's sign-off failed on one of its cases, and R-16 from the probe
-of the testbench at every period that R-15 made; R-16 is open. RT-1 to RT-5 come from a
+of the testbench at every period that R-15 made; R-16 is open. R-17 comes from a reading of the
+build's restart rules. RT-1 to RT-5 come from a
 reading of the plan's section on the rectangular derivative before its first
 layout, against the requirements and the derivative's own targets. FG-1 to
 FG-5 come from a reading of the plan's section on the faster grade C0 against
@@ -284,6 +285,21 @@ fail with its own error.
        open. It is not in CI or in the sign-off.
      - Probe run lane-fill-full-rate: 8 of 10 runs fail (record *The
        testbench at every period*, section *Lane fill at full rate*)
+   * - R-17
+     - low
+     - A change to the testbench alone made the patched copy of B1's sources again, and B1's
+       synthesis followed that copy's date, so the next make redid B1's synthesis and ECO
+       although no RTL had changed. A dry run (``make -n``) could not show which stages a build
+       would redo: it listed every stage behind a sum file, and the stage makes of pte-rect and
+       C0 did not run in it.
+     - B1's synthesis follows a sum of the patched RTL, the constraints and the synthesis
+       script. The sum files name each file by its path in the project, and the sums, the
+       patched copy and the stage makes (the layout flow's, pte-rect's and C0's) run even under
+       ``make -n``, in the same dry-run mode. The bench runs read the patched copy, which is
+       made again whenever the bench changes.
+     - Runs restart-bench-edit (a bench-only edit: no synthesis or layout step listed for B1,
+       pte-rect or C0) and restart-rtl-edit (an RTL edit: their synthesis and the restarts
+       listed), on release 1.4's build
    * - RT-1
      - high
      - In a 206.28 um die the VSS strap on M9 whose centre lies inside the

@@ -84,8 +84,7 @@ are B1's, so software and the chip's logic take it as B1.
      - the chip runs the engine at 1.15 GHz in A0's slot. It behaves as B1, and its views
        replace A0's (or B0's, B1's) in the same floorplan with no change to the top level. It
        draws 125.6 mW at 1.15 GHz in the workload run at TT (111.3 mW in the macros), against
-       A0's 117.6 mW at 1.02 GHz. C0 is not signed off yet: one case of the locked bench
-       assumes a period of at least 936 ps (``signoff/pending``)
+       A0's 117.6 mW at 1.02 GHz. C0 is signed off in release 1.4 (release-c0-1.4)
    * - pte-rect
      - 943 ps
      - the chip has a rectangular slot of at least 207.36 x 151.47 um beside the scheduler, with
@@ -301,14 +300,18 @@ The chip provides what *Path telemetry engine: integration notes* asks for. In s
 Open items
 ==========
 
-A0, B0, B1 and pte-rect pass their release runs of release 1.3 and the project's own checks
-(``runs/release-1.3.rst``). C0 passes every check of its layout and timing and its own checks.
-Its release run failed on one case of the locked testbench, ``rtt_saturates``, whose hold was a
-fixed count of cycles that reaches the RTT's 65.5 us ceiling only at 936 ps or more. The
-testbench has since been corrected (design review R-15), and with it C0's whole sign-off passes
-every check but the lock, which fails on every grade until the locked copy of the testbench is
-renewed. C0's release follows that renewal, on the same layout and views. What the views leave
-as estimates is said above.
+All five grades pass their release runs of release 1.4 and the project's own checks
+(``runs/release-1.4.rst``, one ``make signoff SIGNOFF_FLAGS=--release`` of commit abaf918). C0's
+views in ``views/c0`` are the ones that run built: its ``rebuilt`` check passed on all seven
+text views (the abstract, the three Liberty models, both SDC files and the scan chains), which
+are byte for byte the committed ones, and its abstract equals A0's (``make lef-match``). Its
+netlist and SPEF files have the sums of the views handed off with release 1.3. What the views
+leave as estimates is said above.
+One behaviour of the engine is open (design review R-16): when the outstanding probes of dead
+paths that share path[2:0] fill two of the four slot banks, the receive lanes can wait behind the
+probe generator and drop returns of live paths, which are then charged as losses, so the health
+unit can clear a live path. It was shown only in a testbench that fills those banks at full
+probe rate; no fix is in this release.
 The power rules of the specification (record banks enabled only for work that a user takes, and
 counter clock gates opened only when the counter changes) hold on every grade's netlists in the
 project's own runs. One surviving mutant, a reset corner of the core bridge, is argued not to

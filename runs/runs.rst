@@ -406,3 +406,71 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - not run
      - RTL
      - see runs/mutant22-proof.rst
+   * - lane-fill-full-rate
+     - probe of design review R-16: ``test=same_bank`` with ``lane_wait_bound``'s fill at full
+       rate, on A0's RTL at 980 ps with traffic seeds 1 to 6 and at 1.100 ns from starts 0 to 3:
+       8 of 10 runs fail (seeds 2 to 5 and every start at 1.100 ns), the lanes dropping 153 to
+       300 returns more than the model
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL
+     - commit 5964c61; see runs/bench-period.rst, section *Lane fill at full rate*
+   * - ci-r16
+     - ``.ci/run`` (``make ci``) in a fresh clone beside the lock, with an empty HOME: 9 steps
+       passed, 0 failed, in 17 min 20 s; the lock passed in the function step
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - placed A0, pte-rect and C0
+     - commit abaf918
+   * - release-a0-1.4, release-b0-1.4, release-b1-1.4, release-rect-1.4
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean build in a fresh clone beside the
+       lock: SIGNOFF PASS on each (30, 31, 31 and 30 passed), every own check passed
+     - +33.9, +10.4, +10.4, +35.6
+     - 0
+     - +8.6, +12.6, +12.6, +11.1 (FF)
+     - 0
+     - 0
+     - 50,726, 50,728, 50,728, 52,358
+     - commit abaf918; see runs/release-1.4.rst
+   * - release-c0-1.4
+     - the same ``make signoff``: SIGNOFF PASS pte-c0, 30 passed; own checks passed, abstract
+       equal to A0's
+     - +24.1 (869 ps)
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 51,592
+     - commit abaf918; A0's outline; see runs/release-1.4.rst
+   * - restart-bench-edit
+     - on release-1.4's build: one comment line added to ``tb/pte_tb.sv``, then ``make -n b1 rect
+       c0``. It lists the new patched copy (``build/b1/source``) and no synthesis or layout step
+       of B1, pte-rect or C0: the same lines as without the edit, where each stage make of
+       pte-rect and C0 finds nothing to do and the flow's own make lists only its GDS merge,
+       which it lists on every call (its KLayout check is phony)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - B1, pte-rect, C0
+     - commit abaf918; edit reverted, and the build's sum files and patched copy put back
+   * - restart-rtl-edit
+     - the same with one comment line added to ``rtl/path_filter.sv``: ``make -n b1 rect c0``
+       lists B1's synthesis, ECO, final report, GDS merge, extraction and path reports, and for
+       pte-rect and C0 their synthesis and the floorplan restart (the synthesized database
+       removed and the flow's ``clean_floorplan``, which removes every later stage). A dry run
+       cannot show the later stages one by one, because the removal does not run in it
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - B1, pte-rect, C0
+     - commit abaf918; edit reverted as above
