@@ -254,6 +254,7 @@ fail with its own error.
        dropped returns that the case counts as kept (seeds 2 to 5 fail the
        same way at 980 ps). The fill now runs at half rate, as the
        specification's rates assume returns spread over the slot banks.
+       R-16 later found that ordinary work reaches that state; it is open.
      - Probe runs probe-800-0 to -3 and probe-1100-0 to -3, runs
        bench-869, -943 and -980 (starts 0 to 3), rtt-saturates-fault (a copy
        whose round trip saturates at 14'h3ffe fails the case at 869 ps), the

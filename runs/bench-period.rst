@@ -349,6 +349,10 @@ locked copy, and the sign-off does not let the lock stand open as a pending row:
            fail files: 1 of 6 locked files are missing or changed: tb/pte_tb.sv
    SIGNOFF FAIL pte-c0 (not signed off): 29 passed; failed: lock; not applicable: frozen, antenna, levels, faults
 
+The locked copies of the testbench and of the power rules testbench were later renewed from
+commit 313c5d6. With them the lock passes, and C0's release run gives SIGNOFF PASS
+(``runs/release-1.4.rst``).
+
 Lane fill at full rate
 ======================
 
