@@ -474,3 +474,13 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - not run
      - B1, pte-rect, C0
      - commit abaf918; edit reverted as above
+   * - ci-final
+     - ``.ci/run`` (``make ci``) in a fresh clone beside the lock, with an empty HOME: 9 steps
+       passed, 0 failed, in 20 min 53 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - placed A0, pte-rect and C0
+     - commit b9d0833
