@@ -15,8 +15,12 @@ RTL cycle by cycle, DR-14 from the testbench and DR-15 from the mutants. R-10
 comes from a review of the released specification and is fixed in the third
 grade, B1, and R-13 and R-14 from reviews of B1's layout. R-15 comes from a
 reading of the testbench after C0's sign-off failed on one of its cases, and R-16 from the probe
-of the testbench at every period that R-15 made; R-16 is open. R-17 comes from a reading of the
-build's restart rules. RT-1 to RT-5 come from a
+of the testbench at every period that R-15 made. R-16 is fixed in the fourth grade, B2, and stays
+open as an erratum of A0, B0, B1, pte-rect and C0. R-17 comes from a reading of the
+build's restart rules. B2-1 to B2-10 and R-18 come from one reading of the specification's
+section *Slot-bank order* and the plan's section *B2* before B2's RTL was written. The reader
+built the intended RTL in a scratch copy, ran it on the testbench and on R-16's probe, and read
+the slack of the joined nets on B1's layout. RT-1 to RT-5 come from a
 reading of the plan's section on the rectangular derivative before its first
 layout, against the requirements and the derivative's own targets. FG-1 to
 FG-5 come from a reading of the plan's section on the faster grade C0 against
@@ -279,13 +283,19 @@ fail with its own error.
        banks before their timeout, which is the engine's ordinary work, so
        the specification's assumption that returns spread over the slot
        banks does not hold here.
-     - None yet. The design and the locked testbench are unchanged; the
-       sign-off's testbench fills at half rate (R-15) and no case of it
-       drives the state. The full-rate fill stays runnable as a probe
-       (``make lane-fill-full-rate``), which fails while the finding is
-       open. It is not in CI or in the sign-off.
-     - Probe run lane-fill-full-rate: 8 of 10 runs fail (record *The
-       testbench at every period*, section *Lane fill at full rate*)
+     - Closed in B2: a bank that a lane asked for while it was busy is
+       held from the generator for a cycle, while at most two slot banks
+       have free slots and for 16 cycles after (specification, section
+       *Slot-bank order*). B2's testbench fills at full rate, and an RTL
+       assertion bounds a lane read's wait at 15 cycles. Open as an erratum
+       of A0, B0, B1, pte-rect and C0, whose design and locked testbench
+       are unchanged, and whose probe (``make lane-fill-full-rate``) still
+       fails.
+     - B2: sign-off run signoff-b2-1 (bench with the full-rate fill),
+       lane-fill-full-rate-b2 (10 of 10 pass), lane-hold-fault (B2's bench
+       fails on B1's RTL at 943 ps). A0: probe run lane-fill-full-rate,
+       8 of 10 runs fail (record *The testbench at every period*, section
+       *Lane fill at full rate*)
    * - R-17
      - low
      - A change to the testbench alone made the patched copy of B1's sources again, and B1's
@@ -412,6 +422,112 @@ fail with its own error.
        wire, so placement can gain little.
      - The plan says so and puts placement last among the loop's fixes.
      - The class table of c0-1 (wire on the worst read and write paths)
+   * - B2-1
+     - high
+     - The first specification kept the rates of *Probe generation* for two
+       banks and one (3 in every 5 cycles, 1 in every 3) "while no bank is
+       held", which no bench can see at the ports. R-16's probe on a
+       scratch copy of B2 dropped no live return but failed
+       ``issue_three_in_five`` 74 to 265 times in 6 of 10 runs, and the
+       locked bench could not tell B2 from B1: holds were active in no
+       judged window, so a hold stuck at 0 survived.
+     - The specification keeps those rates while no return for a slot in
+       those banks has been presented in the last 272 cycles, and adds a
+       floor of one descriptor in every 14 cycles there. B2's bench
+       (``eco/b2/bench.patch``) judges both, fills ``lane_wait_bound`` at
+       full rate and fails on any live return dropped in R-16's state.
+     - signoff-b2-1 (bench), lane-fill-full-rate-b2, lane-hold-fault, and
+       the hold stuck at 0 failing the bench (record *B2 ECO*)
+   * - B2-2
+     - high
+     - With one slot bank full and three free, nothing is held, and with
+       every return coming back B2 dropped 636 live returns in 6,000 cycles
+       (43 to 150 at 7 in 8). Holding there too removed the drops but broke
+       the locked rule of one probe a cycle with three or four banks.
+     - Not fixed in B2: recorded as R-18 and stated in the specification.
+     - R-18
+   * - B2-3
+     - medium
+     - The generator's rate in R-16's state, 2 / (2 + f) = 0.70, is a
+       ceiling: the scratch copy gave 0.61 with f = 1, and the throughput
+       row "free slots in at least two slot banks" contradicted the rates
+       for two banks.
+     - The specification calls 2 / (2 + f) a ceiling, gives the measured
+       rate and the 14-cycle floor, and the throughput row reads three or
+       four banks.
+     - signoff-b2-1 (``bench_r16_probes_per_kcycle``)
+   * - B2-4
+     - medium
+     - ``few_free_banks`` reads the group search's registers, which leave
+       out the candidate slot and see a free two cycles late. A slot freed
+       by a timeout in a full bank shows a third bank free for at least
+       three cycles, the holds stop, and the generator can read and write a
+       waited bank once more in each such cycle, so the 15-cycle bound
+       fails in R-16's field state.
+     - Holds are made while at most two banks show free slots and for 16
+       cycles after, kept by a four-bit count in the free list.
+     - The RTL assertion ``lane_wait_bounded`` in every bench run of B2
+   * - B2-5
+     - medium
+     - The plan joined the hold on the busy net or the offer, whose paths
+       through the urgent scanner keep 22.6 ps in B1 (B1's worst is
+       10.4 ps). A two-input gate and its wire would leave 3 to 8 ps. The
+       first ECO also showed that taps on the lane request and grant nets
+       lie on B1's critical lane grant path: their new loads took it from
+       +10.8 to +1.3 ps.
+     - The hold joins each bank's offer on the ``candidate_valid`` pin of
+       the offer gate, and each tap of a request or busy net goes through
+       one small cell at the tapped driver. A lane refused by the
+       generator's own read needs no hold, because that bank has no free
+       slot ready in the next cycle, so the hold reads the busy nets and no
+       grant net.
+     - Paths through the joined nets before and after the ECO, and
+       signoff-b2-1 (slack)
+   * - B2-6
+     - low
+     - The plan put the new flops in chains 1 to 4, which run through the
+       filters and lanes, not the slot table.
+     - Each new flop joins the chain whose register is nearest, one new flop
+       a chain.
+     - The scan shift check on B2's final netlist (all 16 chains)
+   * - B2-7
+     - low
+     - The plan chose the new flops' clock leaf by the tree's mean, which
+       says nothing of the paths.
+     - Each new flop takes the clock net of the nearest register, and the
+       targets check judges every sink against the 47 ps window.
+     - The targets check on B2's final layout
+   * - B2-8
+     - low
+     - Some signals that the plan tapped need not exist as nets in B1.
+     - The taps are found by simulation, and no net carries ``lanes_open``
+       or ``|lane_owner[0]``, so the hold reads the busy nets instead.
+     - The taps' run and the equivalence proofs
+   * - B2-9
+     - low
+     - With the scanner's read granted within 20 cycles, a sweep takes up to
+       21,504 cycles, not 16,384, in every grade.
+     - The specification and the plan give 21,504 and 21,568. The locked
+       bench allows 20,000 cycles for a sweep, which is listed as a weakness.
+     - None: the worst case needs descriptor bursts aligned with the scan
+   * - B2-10
+     - low
+     - *Probe generation* did not list a held bank among the reasons to skip
+       a bank.
+     - It does now. The rule of at most 16 descriptors passing over a bank
+       with free slots holds (largest gap 9 on the scratch copy).
+     - Every bench run (``bank_rotation``)
+   * - R-18
+     - medium
+     - Open in every grade. With one slot bank full and three free, lanes
+       can drop returns of live paths when more than about three quarters
+       of the probes come back: each of the three banks then needs about
+       (2 + f) / 3 of its cycles. The dropped slots leak until their
+       timeout and can drain the pool into R-16's state.
+     - None yet. Holding banks there breaks the specified rate of one
+       probe a cycle with three or four banks, so the fix needs a
+       specification change and a renewed lock.
+     - The directed one-full-bank run of review finding B2-2 (scratch copy)
 
 In the RTL a record write comes two cycles after its read, not three as in
 the case of DR-4. Same-bank events issued 1, 2 and 3 cycles apart still cover

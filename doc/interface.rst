@@ -381,16 +381,19 @@ and only while ``probe_enable`` is 1 and the core is ready. With
 ``descriptor_ready`` high and free slots in three or four slot banks it offers
 exactly one every PACING.gap + 1 cycles. With PACING.gap = 0 and free slots in
 two banks only it offers at least 3 descriptors in every 5 cycles, and with one
-bank only at least 1 in every 3 cycles. Probing never stops while a slot is
-free. Descriptors held back by a low ``descriptor_ready`` may leave back to
+bank only at least 1 in every 3 cycles. In B2 these two rates hold while no
+return for a slot in those banks has been presented in the last 272 cycles,
+and at least 1 descriptor in every 14 cycles holds there always (section
+*Slot-bank order*). Probing never stops while a slot is free. Descriptors held back by a low ``descriptor_ready`` may leave back to
 back when it rises.
 
 - The walk visits every path in turn. The descriptor with sequence number *n*
   is for path *n* mod 4,096.
 - The slot is one that is free, and no slot is given twice while it is
   outstanding. The banks (slot[1:0]) are taken in turn after the bank of the
-  previous descriptor, and a bank is skipped when it has no free slot ready or
-  its port is busy in that cycle, so the order of slot numbers is otherwise
+  previous descriptor, and a bank is skipped when it has no free slot ready, its
+  port is busy in that cycle or, in B2, it is held for the lanes, so the order
+  of slot numbers is otherwise
   free. A bank with free slots is never passed over for more than 16
   descriptors in a row.
 - The generation is the slot's previous generation plus one, with 63 followed
@@ -434,16 +437,145 @@ units, is::
 
     R = min(16383, (arrival_time - send_time) mod 65536)
 
-The timeout scanner visits every slot at least once in 16,384 cycles while the
-filters are not stalled. It charges an outstanding slot as a loss when::
+The timeout scanner visits every slot at least once in 21,504 cycles while the
+filters are not stalled (1,024 reads, each granted within 20 cycles, section
+*Slot-bank order*). It charges an outstanding slot as a loss when::
 
     (nic_time[17:2] - send_time) mod 65536 >= TIMEOUT.timeout
 
 A charged slot counts in ``timeouts`` and applies a loss to its path's record.
 A probe that has no good return is therefore charged once ``nic_time[17:2]``
-has moved TIMEOUT units past its send time, and at most 16,448 cycles after
+has moved TIMEOUT units past its send time, and at most 21,568 cycles after
 that. A TIMEOUT of 0 charges every outstanding slot at the scanner's next
 visit.
+
+Slot-bank order
+===============
+
+Each slot bank serves one access a cycle. The generator reads a slot's old
+entry when it takes the slot and writes the new entry in the cycle after the
+port takes the descriptor, each lane reads the entry of the return at the head
+of its queue, and the timeout scanner reads the slots in turn. Each cycle, each
+bank serves the first of these that asks for it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 27 65
+
+   * - Rank
+     - Access
+     - Condition
+   * - 1
+     - generator write
+     - always
+   * - 2
+     - scanner read, urgent
+     - after 15 cycles without a grant
+   * - 3
+     - generator read
+     - the free list offers only a bank that has a free slot ready, is not
+       written and not read by the urgent scanner in that cycle, and is not
+       held for the lanes (B2)
+   * - 4
+     - lane reads
+     - round robin, starting after the lane served last on that bank
+   * - 5
+     - scanner read
+     - otherwise
+
+A0, B0, B1, pte-rect and C0 hold no bank for the lanes. Lanes can then wait
+behind the generator for as long as it reads and writes their bank (design
+review R-16), which is an erratum of those grades.
+
+B2 holds a bank for the lanes. A bank that a lane asked for in a cycle in
+which no lane was served there is held in the next cycle, and the free list
+does not offer it to the generator. Holds are made while at most two slot
+banks show free slots in the free list's search registers, and for 16 cycles
+after the last cycle in which they did. The search registers leave out the
+slot waiting in each bank's candidate register and see a free two cycles
+late, and the 16 cycles cover the short spells in which a slot freed in a full
+bank (a timeout, say) shows a third bank free until the generator takes it.
+With three or four banks free for longer, nothing is held, so the generator
+keeps one probe a cycle there as *Probe generation* states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Longest wait for a bank
+     - B2
+     - A0 to C0
+   * - generator write
+     - 0 cycles
+     - 0 cycles
+   * - scanner read
+     - 20 cycles
+     - 20 cycles
+   * - lane read, while holds are made
+     - 15 cycles
+     - no bound
+   * - generator, a slot ready, while holds are made
+     - 13 cycles
+     - 7 cycles
+
+The bounds follow from these facts, which hold in every grade:
+
+- A bank's candidate register holds a free slot ready in every cycle except
+  the one after a take, as long as the bank has a free slot that the search
+  registers show, and a bank is never taken in two successive cycles.
+- At most four descriptors are outstanding and one more is being written,
+  so at most five writes to a bank follow any cycle without new reads of it.
+- The urgent scanner takes a bank at most once in 16 cycles.
+
+A scanner read becomes urgent after 15 cycles. The generator is not offered
+a bank that the urgent scanner reads, so only the at most five writes already
+due can delay it further. A waiting lane read loses its bank at most three
+times to other lanes (round robin) and three times to the generator's read
+that can follow each of them (a held bank is not offered otherwise), three
+times to the writes of those reads, five times to the writes already due
+together with a read in the first cycle, and once to the urgent scanner, which
+gives 15. The generator, with one bank
+free, loses a cycle to the refill after its last take, and each of the five
+writes and the urgent scan can keep that bank from it for the cycle of the
+access and the held cycle after, which gives 13.
+
+In R-16's state (two banks free, the generator at full rate and nearly every
+probe coming back) the lanes do not overflow for want of a slot bank. While a
+lane waits on a free bank, the generator reads that bank only in the cycle
+after a lane was served there, and each read brings one write, so on average
+the lanes get at least one access in three of each bank they wait on. The
+returns are those of the generator's own probes and cannot arrive faster, on
+average, than the generator reads the banks, so the lanes keep pace and the
+16-entry queues take the spread of the round trips. This is an argument on
+average rates and not a bound on one lane's burst, so the figure that carries
+it is measured: no return of a live path is dropped in that state (record
+*B2 ECO*). The generator pays for it. Two banks give two accesses a cycle,
+and each probe takes two of them and its return one more, so with a fraction
+f of the probes returning the generator gets at most 2 / (2 + f) probes a
+cycle (0.70 for the 7 in 8 of R-16's case), and in practice about 0.6, where
+A0 to C0 reach 4 in 5 by dropping returns. Its floor is the wait bound above,
+one probe in every 14 cycles. The per-window rates of *Probe generation* for
+two banks or one (3 in every 5 cycles, 1 in every 3) cannot be kept while the
+lanes go first, so in B2 they hold only while the lanes have nothing to read
+in those banks. At the ports that is while no return for a slot in those
+banks has been presented in the last 272 cycles: a return waits behind at
+most 15 others, each read is granted within 16 cycles while holds are made,
+and a hold lasts one cycle after the last refusal, with 16 cycles to spare.
+
+With one slot bank full and three free, nothing is held, and lanes can still
+drop returns of live paths when more than about three quarters of the probes
+come back (design review R-18, open in every grade). Each of the three banks
+then needs about (2 + f) / 3 of its cycles, and holding banks there would
+break the rate of one probe a cycle that the specification gives for three
+banks.
+
+The order leaves the other rules alone. The generator's write is never
+delayed and never meets its own read, because a written bank is never
+offered. A read that is held back is granted later, but its free request still
+follows the grant by exactly three cycles, so the refusal window (design review
+DR-2) covers it as before. The urgent scanner still goes ahead of the lanes
+and the generator, and a lane that it refuses holds the bank too. No access
+takes place during initialization, and a core reset clears the hold.
 
 Filter arithmetic
 =================
@@ -722,8 +854,8 @@ Throughput
      - Condition
    * - ``probes_per_kcycle``
      - 1,000
-     - ``descriptor_ready`` high, PACING.gap = 0 and free slots in at least two
-       slot banks
+     - ``descriptor_ready`` high, PACING.gap = 0 and free slots in three or
+       four slot banks
    * - ``filtered_per_kcycle``
      - at least 999
      - one return per cycle offered over the four lanes, spread over the
