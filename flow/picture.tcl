@@ -21,4 +21,25 @@ if {[info exists ::env(PICTURE_CONGESTION)]} {
     global_route -allow_congestion -congestion_report_file [file rootname $::env(PICTURE_FILE)].rpt
     lappend options -display_option [list "Heat Maps/Routing Congestion" true]
 }
+# With PICTURE_MARKS set, the picture covers the die exactly, and the places of the instances named
+# in PICTURE_MARK go to PICTURE_MARKS in microns, for flow/mark_picture.py to ring.
+if {[info exists ::env(PICTURE_MARKS)]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    lappend options -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
+    set file [open $::env(PICTURE_MARK)]
+    set names [split [string trim [read $file]] \n]
+    close $file
+    set file [open $::env(PICTURE_MARKS) w]
+    puts $file [format "die %.3f %.3f %.3f %.3f" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "no instance $name" }
+        set box [$inst getBBox]
+        puts $file [format "mark %.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    close $file
+}
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_FILE)
