@@ -8,7 +8,7 @@ STARTS ?= 1 2 3
 BENCH_TAG ?= $(basename $(notdir $(BENCH_DESIGN)))
 BENCH_PERIOD_OUT = $(BENCH_PROJECT)/build/bench-period/$(BENCH_TAG)-$(PERIOD_NS)
 
-.PHONY: bench-period rtt-saturates-fault
+.PHONY: bench-period rtt-saturates-fault lane-hold-fault
 
 # BENCH AT ANY PERIOD
 # Every run of BENCH_DESIGN's bench at PERIOD_NS from each of STARTS. It fails if any run does not
@@ -33,3 +33,17 @@ rtt-saturates-fault:
 		BENCH_RUNS=test=backpressure $(BENCH_TOOLS)/bench_period.sh $(RTT_FAULT)/run )
 	grep -q '^FAIL start 0 test=backpressure ' $(RTT_FAULT)/run/summary.txt
 	grep -m 2 'BENCH FAIL.*rtt_saturates' $(RTT_FAULT)/run/start0/test=backpressure.log
+
+# LANE HOLD
+# B2's bench on B1's RTL, which holds no slot bank for the lanes (design review R-16). same_bank at
+# B2's period must fail on it, and with the returns of live paths that the lanes dropped while two
+# slot banks were full.
+LANE_HOLD_FAULT = $(BENCH_PROJECT)/build/bench-period/lane-hold-fault
+
+lane-hold-fault:
+	$(MAKE) -C $(BENCH_PROJECT) --no-print-directory b1-source b2-source
+	rm -rf $(LANE_HOLD_FAULT)
+	! ( cd $(BENCH_PROJECT) && BENCH_DESIGN=designs/b2.json BENCH_RTL_DIR=build/b1/source/rtl PERIOD_NS=0.943 STARTS=0 \
+		BENCH_RUNS=test=same_bank $(BENCH_TOOLS)/bench_period.sh $(LANE_HOLD_FAULT) )
+	grep -q '^FAIL start 0 test=same_bank ' $(LANE_HOLD_FAULT)/summary.txt
+	grep -m 1 -o 'BENCH FAIL.*lane_wait_bound: [0-9]* returns of live paths dropped.*' $(LANE_HOLD_FAULT)/start0/test=same_bank.log
