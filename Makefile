@@ -6,6 +6,7 @@ include tools/tools.mk
 include tools/views.mk
 include tools/eco.mk
 include tools/b1.mk
+include tools/b2.mk
 include tools/rect.mk
 include tools/c0.mk
 include tools/mutant22.mk
@@ -18,7 +19,7 @@ include tools/ci.mk
 CONFIG = signoff/pte.toml
 CI_OUT = build/ci
 
-.PHONY: all function early ci own-checks own-checks-b0 own-checks-b1 own-checks-rect own-checks-c0
+.PHONY: all function early ci own-checks own-checks-b0 own-checks-b1 own-checks-b2 own-checks-rect own-checks-c0
 
 # Every result of the A0 layout, from the committed files.
 all: finish views pictures
@@ -60,6 +61,19 @@ own-checks-b1: $(B1_SOURCE_DIR)/patched
 	@failed=""; \
 	for check in $(OWN_CHECKS_B1); do $(MAKE) --no-print-directory $$check $(B1_CHECKS) || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks of B1 failed:$$failed"; exit 1; fi
+
+# THE OWN CHECKS ON B2
+# As B1's: the final netlist against B2's patched RTL with the stages of its own synthesis as
+# hints, its scan chains, its targets and the four-state run on the patched RTL.
+OWN_CHECKS_B2 = equivalence scan-shift four-state targets
+B2_CHECKS = STAGE=6_final CHECKS_RESULTS=$(B2_DIR) CHECKS_OUT=$(CURDIR)/build/checks/b2 TARGET_STAGES=6_final \
+	EQUIVALENCE_WORK=$(CURDIR)/build/equivalence/b2 EQUIVALENCE_DESIGN=designs/b2.json \
+	EQUIVALENCE_STAGES=$(B2_SYNTH)/1_2_stages FOUR_STATE_RTL="$(shell python3 tools/rtl_files.py designs/b2.json)"
+
+own-checks-b2: $(B2_SOURCE_DIR)/patched
+	@failed=""; \
+	for check in $(OWN_CHECKS_B2); do $(MAKE) --no-print-directory $$check $(B2_CHECKS) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks of B2 failed:$$failed"; exit 1; fi
 
 # THE OWN CHECKS ON PTE-RECT
 # The final netlist against the patched RTL, with the stages of its own synthesis as hints, its
@@ -160,10 +174,14 @@ ci-c0-early: c0-place
 # A probe of an open finding, not a check, and not part of CI: a copy of the testbench whose
 # lane_wait_bound fills its held returns at full rate, in test=same_bank at 980 ps with traffic
 # seeds 1 to 6 and at 1.100 ns from four starts. It prints each run's verdict and the returns that
-# the lanes dropped, and fails while any run fails.
-.PHONY: lane-fill-full-rate
+# the lanes dropped, and fails while any run fails. The B2 form runs B2's own bench, which fills at
+# full rate already, on B2's RTL.
+.PHONY: lane-fill-full-rate lane-fill-full-rate-b2
 lane-fill-full-rate:
 	tests/lane_fill_probe.sh build/bench-period/lane-fill-full-rate
+
+lane-fill-full-rate-b2: $(B2_SOURCE_DIR)/patched
+	tests/lane_fill_probe.sh build/bench-period/lane-fill-full-rate-b2 designs/b2.json
 
 # B1 SOURCE
 # B1 is B0 with the loss rule's off value. Its RTL and bench are the frozen ones with the patches
@@ -188,3 +206,23 @@ $(B1_SOURCE_DIR)/patched: $(FLOW_STAMPS)/b1_source.sum
 
 .PHONY: b1-source
 b1-source: $(B1_SOURCE_DIR)/patched
+
+# B2 SOURCE
+# B2 is B1 with the slot-bank hold for the lanes (design review R-16). Its copy takes B1's patches
+# and then those in eco/b2, and is made again, by content, as B1's is.
+SUM_b2_source = $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv) $(wildcard eco/b1/*.patch eco/b2/*.patch)
+
+$(FLOW_STAMPS)/b2_source.sum: FORCE
+	+@mkdir -p $(@D)
+	+@sha256sum $(SUM_b2_source) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B2_SOURCE_DIR)/patched: $(FLOW_STAMPS)/b2_source.sum
+	+rm -rf $(B2_SOURCE_DIR)
+	+mkdir -p $(B2_SOURCE_DIR)
+	+cp -r rtl tb $(B2_SOURCE_DIR)/
+	+for patch in eco/b1/*.patch eco/b2/*.patch; do patch -d $(B2_SOURCE_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	+touch $@
+
+.PHONY: b2-source
+b2-source: $(B2_SOURCE_DIR)/patched
