@@ -130,10 +130,12 @@ proc move_pin {iterm net} {
     dict set ::changed [$net getName] $net
 }
 
+# A gate's output net takes its cell's name with _y, since a netlist may not give a cell and a net
+# one name.
 proc gate {master name inputs} {
     set cell [new_cell $master eco_b2_$name]
     foreach {pin net} $inputs { attach $cell $pin $net }
-    set output [new_net eco_b2_$name]
+    set output [new_net eco_b2_${name}_y]
     attach $cell Y $output
     return $output
 }
@@ -413,6 +415,10 @@ foreach flop [concat $holds $count] {
     puts [format "  %-36s chain %2d, in front of %s (%.1f um), clock %s of %s (%.1f um)" [plain [$flop getName]] \
         $best_chain [plain [$best getName]] [expr {double($best_distance) / $dbu}] \
         [[[$nearest findITerm CLK] getNet] getName] [plain [$nearest getName]] [expr {double($nearest_distance) / $dbu}]]
+}
+
+foreach cell $::added {
+    if {[$block findNet [$cell getName]] ne "NULL"} { error "net and cell share the name [$cell getName]" }
 }
 
 # SLACK BEFORE, ON THE JOINED NETS
