@@ -119,8 +119,16 @@ route: grt
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk $(FLOW_RESULTS)/5_route.def
 
 # The final stage writes 6_final.def itself, and the GDS is merged from it with the cells' layouts.
+# The merge follows the content of 6_final.def, as the stages follow their inputs: the flow's own
+# merge target hangs on a phony check for KLayout, so its finish would merge again on every call.
+SUM_gds = $(FLOW_RESULTS)/6_final.def
+
 finish: route
-	+$(FLOW) finish
+	+$(FLOW) $(FLOW_LOGS)/6_report.log $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc
+	+$(MAKE) -f $(TOOLS_DIR)/tools.mk $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/gds.sum
+	$(FLOW) do-gds
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	echo 'read_db $<; write_def $@' > $(FLOW_WORK)/write_$*_def.tcl
