@@ -31,15 +31,13 @@ uncertainty_ns = [0.008, 0.0588]
 # ECO START
 # A functional change of B1: new cells in free sites beside the logic that they join, and no B1
 # cell moved or removed. The netlist and its logic change with the function, the base layers
-# with the new cells, and the clock tree with its four new sinks, so none of these is kept. Fill
-# is taken out where a new cell stands and the gaps are filled again. The layers listed are those
-# that the ECO's routing leaves exactly as B1 has them.
+# with the new cells and the fill that gives way to them, and the clock tree with its eight new
+# sinks, so none of these is kept. The layers listed are those that the ECO's routing leaves
+# exactly as B1 has them.
 [frozen]
 start = "build/b1/final/6_final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["FILLER_*"]
-reason = "fill and decap cells (FILLER_*) are taken out where the new cells stand"
 
 [files]
 synth = "build/b2/synth/1_2_yosys.v"
