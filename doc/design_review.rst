@@ -266,7 +266,8 @@ fail with its own error.
        run signoff-c0-r15 (record *The testbench at every period*)
    * - R-16
      - medium
-     - Open. Lanes starve behind the probe generator when two slot banks
+     - Closed in B2, open as an erratum of A0, B0, B1, pte-rect and C0.
+       Lanes starve behind the probe generator when two slot banks
        are full. Failing case: ``lane_wait_bound`` in ``test=same_bank``
        with its fill at full rate (the testbench before R-15), at 980 ps
        with traffic seeds 2 to 5 and at 1.100 ns from every start. The held
@@ -437,7 +438,9 @@ fail with its own error.
        (``eco/b2/bench.patch``) judges both, fills ``lane_wait_bound`` at
        full rate and fails on any live return dropped in R-16's state.
      - signoff-b2-1 (bench), lane-fill-full-rate-b2, lane-hold-fault, and
-       the hold stuck at 0 failing the bench (record *B2 ECO*)
+       run hold-zero, in which a copy with the hold stuck at 0 fails B2's
+       bench (record *The testbench at every period*, section *The probe
+       on B2*)
    * - B2-2
      - high
      - With one slot bank full and three free, nothing is held, and with

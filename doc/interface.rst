@@ -488,8 +488,10 @@ behind the generator for as long as it reads and writes their bank (design
 review R-16), which is an erratum of those grades.
 
 B2 holds a bank for the lanes. A bank that a lane asked for in a cycle in
-which no lane was served there is held in the next cycle, and the free list
-does not offer it to the generator. Holds are made while at most two slot
+which it was written or read by the urgent scanner is held in the next cycle,
+and the free list does not offer it to the generator. A lane refused by the
+generator's own read needs no hold, because that bank has no free slot ready
+in the next cycle. Holds are made while at most two slot
 banks show free slots in the free list's search registers, and for 16 cycles
 after the last cycle in which they did. The search registers leave out the
 slot waiting in each bank's candidate register and see a free two cycles

@@ -386,3 +386,47 @@ The first failure of every failing run is ``bank_rotation`` on the descriptor po
 from the slot bank that the rotation did not expect), the first sign of the lanes' extra drops;
 the counter check follows. The four starts at 1.100 ns give the same counts. Seeds 1 and 6 at
 980 ps pass; their traces were not read.
+
+The probe on B2
+---------------
+
+B2 holds a slot bank for a waiting lane read (specification, section *Slot-bank order*), and its
+own bench (``eco/b2/bench.patch``) fills ``lane_wait_bound`` at full rate: it holds every return
+of slot banks 0 and 2 until both are full, runs 3,000 cycles in that state, fails on any rise of
+``returns_dropped`` there, and prints ``FIGURE r16_probes_per_kcycle``. ``make
+lane-fill-full-rate-b2`` runs that bench unchanged on B2's RTL with the same seeds and starts.
+
+Run lane-fill-full-rate-b2 (commit a9be9ad, 10 runs on four jobs):
+
+::
+
+   period   start  run                        verdict returns_dropped                first_failure
+   980ps    0      test=same_bank,seed=1      PASS    276 (as the model)             -
+   980ps    0      test=same_bank,seed=2      PASS    277 (as the model)             -
+   980ps    0      test=same_bank,seed=3      PASS    277 (as the model)             -
+   980ps    0      test=same_bank,seed=4      PASS    277 (as the model)             -
+   980ps    0      test=same_bank,seed=5      PASS    278 (as the model)             -
+   980ps    0      test=same_bank,seed=6      PASS    277 (as the model)             -
+   1100ps   0      test=same_bank             PASS    276 (as the model)             -
+   1100ps   1      test=same_bank             PASS    276 (as the model)             -
+   1100ps   2      test=same_bank             PASS    276 (as the model)             -
+   1100ps   3      test=same_bank             PASS    276 (as the model)             -
+   lane fill at full rate: 0 of 10 runs fail (10 expected)
+
+The 276 to 278 drops are the flooding lanes' returns beyond their queues, which the model
+allows. The same bench on B1's RTL at 943 ps (``make lane-hold-fault``, run lane-hold-fault,
+commit a9be9ad) fails as it must:
+
+::
+
+   BENCH FAIL cycle 24089 test same_bank: lane_wait_bound: 212 returns of live paths dropped with slot banks 0 and 2 full
+
+Its first failure is ``issue_one_in_fourteen`` at cycle 22927, the generator's floor in B2's
+specification (no descriptor in 14 cycles with two banks roomy, sure-free counts 0, 71, 0 and
+49); why B1's generator stalls there was not traced. A copy of B2's RTL whose holds never rise fails
+B2's bench from start 0 at the RTL assertion ``lane_wait_bounded`` (a lane read waiting 16
+cycles), and from start 1, with the assertions left out, at ``issue_one_in_fourteen`` and then on
+the same 212 drops (run hold-zero, commit a9be9ad). B1's bench passes that copy, which is why
+the locked bench could not tell B2 from B1 (review finding B2-1). The generator sends 629
+probes per 1,000 cycles in R-16's state on B2 at 943 ps, against about 800 on B1, whose lanes
+drop the returns instead.
