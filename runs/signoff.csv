@@ -47,6 +47,23 @@ pte-b1,setup_slack_ns,0.010354
 pte-b1,synth_cells,40929
 pte-b1,timed_endpoints,55502
 pte-b1,wire_length_um,435458
+pte-b2,bench_cycles,100010
+pte-b2,bench_filtered_per_kcycle,1000
+pte-b2,bench_probes_per_kcycle,1000
+pte-b2,bench_r16_probes_per_kcycle,629
+pte-b2,cell_area_um2,8699.07
+pte-b2,core_area_um2,47593.8
+pte-b2,die_area_um2,48540.9
+pte-b2,excepted_endpoints,8
+pte-b2,exceptions,6
+pte-b2,hold_slack_ns,0.012649
+pte-b2,max_delays_ns,10.943
+pte-b2,period_ns,0.943
+pte-b2,power_mw,120.19
+pte-b2,setup_slack_ns,0.010354
+pte-b2,synth_cells,41337
+pte-b2,timed_endpoints,55534
+pte-b2,wire_length_um,437097
 pte-c0,bench_cycles,100010
 pte-c0,bench_filtered_per_kcycle,1000
 pte-c0,bench_probes_per_kcycle,1000
