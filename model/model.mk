@@ -10,7 +10,7 @@ MODEL_DIR ?= build/model
 # the liveness property of each model instead.
 RUMUR_FLAGS = --deadlock-detection stuck --threads $(MODEL_THREADS)
 
-MODEL_RUNS := slot_protocol filter_pipeline filter_pipeline_bank1
+MODEL_RUNS := slot_protocol filter_pipeline filter_pipeline_bank1 slot_banks
 
 .PHONY: model model-mutants model-tools
 .PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.verifier
@@ -51,7 +51,7 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.verifier
 # counterexample trace. One thread keeps the search breadth first, so the trace is the
 # shortest and the error found first is always the same.
 MODEL_MUTANTS := short_window long_window pending_freed send_at_write \
-  read_wins forward_by_address variation_from_image window_idle_only
+  read_wins forward_by_address variation_from_image window_idle_only generator_first
 MODEL_MUTANT_DIR = $(MODEL_DIR)/mutants
 
 short_window_SOURCE = slot_protocol
@@ -88,6 +88,10 @@ window_idle_only_SOURCE = filter_pipeline
 window_idle_only_SED = -e 's/^  return health_room() & !(window_waiting() & same_bank(window.target, head.target))$$/  return health_room()/' \
   -e 's/^  window_start := window_waiting() & !bank_writing(window.target);$$/  window_start := window_waiting() \& !bank_writing(window.target) \& !(issued \& head_read \& same_bank(head.target, window.target));/'
 window_idle_only_ERROR = record window read waits too long
+
+generator_first_SOURCE = slot_banks
+generator_first_SED = -e 's/^                     & !lane_hold\[bank\];$$/                     \& true;/'
+generator_first_ERROR = lane read waits too long
 
 define model_mutant
 $(MODEL_MUTANT_DIR)/$(1).m: model/$$($(1)_SOURCE).m
