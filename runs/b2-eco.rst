@@ -170,9 +170,11 @@ exception; every other check passed:
      - 437,097 um, 0 router violations, DRC and LVS passed; V7 to M9 unchanged from B1
      - 0 router violations, DRC and LVS passed
    * - Bench time, coverage, mutants
-     - 42.7 s; lines and branches 100%; 29 of 30 and 20 of 20 (survivor 23, the core
-       bridge's ``record_owed``; 92 set aside by rule)
-     - 42.5 s; 100%; 29 of 30 and 18 of 20
+     - 42.7 s; lines and branches 100%; 29 of 30 and 20 of 20 with the power rules bench,
+       18 of 20 by the design's own bench alone (survivors 23, the core bridge's
+       ``record_owed``, and 97 and 105, which only the power rules bench catches; 92 set aside
+       by rule)
+     - 42.5 s; 100%; 29 of 30 and 18 of 20 (own bench)
    * - Generator in R-16's state (``bench_r16_probes_per_kcycle``)
      - 629 probes per 1,000 cycles, no live return dropped
      - not measured by B1's bench (its lanes drop returns there)

@@ -484,3 +484,55 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - not run
      - placed A0, pte-rect and C0
      - commit b9d0833
+   * - b2-eco-first
+     - ``make b2`` with the lane request and grant nets tapped straight into gates at the middle
+       of their pins: routed, 0 router violations; not kept
+     - +1.3 on B1's lane grant path (B1 +10.8 there, +43.4 through ``_4675_``)
+     - not kept
+     - not kept
+     - 0
+     - not run
+     - 52 added
+     - working tree before commit a9be9ad; review finding B2-5, runs/b2-eco.rst
+   * - signoff-b2-0
+     - whole sign-off of the kept ECO's first layout: ``parasitics`` failed on 42 new nets that
+       shared their names with their cells; stopped before its end
+     - as signoff-b2-1
+     - 0
+     - as signoff-b2-1
+     - 0
+     - not run
+     - 50 added
+     - commit a9be9ad; fixed in d57fc49
+   * - signoff-b2-1
+     - whole sign-off of B2: 29 passed; failed ``frozen`` (an exception that matched nothing)
+       and ``record`` (no row yet for pte-b2); own checks and ``views-check-b2`` passed
+     - +10.4
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 50,778 (50 added)
+     - commit d57fc49; runs/b2-eco.rst
+   * - signoff-b2-record
+     - ``--record`` runs of pte-b2's slack and of its design, bench, size, placement, routing,
+       power, exceptions and constrained checks: 17 figures written to runs/signoff.csv
+     - +10.4
+     - 0
+     - +12.6 (FF)
+     - 0
+     - not run
+     - 50,778
+     - commits 24a8ddc to 579a008 (same layout); figures committed in c9c11a5
+   * - lane-fill-full-rate-b2, lane-hold-fault, hold-zero
+     - B2's bench, which fills ``lane_wait_bound`` at full rate: 10 of 10 pass on B2's RTL; on
+       B1's RTL at 943 ps it fails with 212 live returns dropped; on a copy of B2's RTL whose
+       holds never rise it fails at the lane wait assertion (start 0) and at
+       ``issue_one_in_fourteen`` (start 1)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL only
+     - commit a9be9ad; runs/bench-period.rst, section *The probe on B2*
