@@ -2,24 +2,27 @@
 Path telemetry engine: hand-off views
 ======================================
 
-The engine goes to chip integration as one hard block, in five grades. Four have an L-shaped
+The engine goes to chip integration as one hard block, in six grades. Five have an L-shaped
 outline: A0 with a 980 ps core clock, B0 with 943 ps, B1, which is B0 with the loss rule's off
-value (a loss_threshold of 0 turns the loss rule off), and C0, which has B1's function at 869 ps
-(1.15 GHz) in A0's outline with A0's pins. The fifth, pte-rect, has B1's function and clocks in a
+value (a loss_threshold of 0 turns the loss rule off), B2, which is B1 with lane reads ahead of
+the probe generator on a slot bank that they wait for (design review R-16), and C0, which has
+B1's function at 869 ps (1.15 GHz) in A0's outline with A0's pins. The sixth, pte-rect, has B1's
+function and clocks in a
 rectangle of 207.36 x 151.47 um, for a slot with the scheduler against its east edge. Each
 grade's views are made from its own final layout, A0's by ``make views``, B0's by ``make
-views-b0``, B1's by ``make views-b1``, pte-rect's by ``make views-rect`` and C0's by ``make
-views-c0``, into ``build/views/a0``, ``b0``, ``b1``, ``rect`` and ``c0``. The text views that a
-chip team reads are committed under ``views/a0``, ``views/b0``, ``views/b1``, ``views/rect`` and
-``views/c0``, and the sign-off compares them with the ones just built. After a new layout, ``make
-views-update`` (``views-update-b0``, ``views-update-b1``, ``views-update-rect``,
+views-b0``, B1's by ``make views-b1``, B2's by ``make views-b2``, pte-rect's by ``make
+views-rect`` and C0's by ``make views-c0``, into ``build/views/a0``, ``b0``, ``b1``, ``b2``,
+``rect`` and ``c0``. The text views that a chip team reads are committed under ``views/a0``,
+``views/b0``, ``views/b1``, ``views/b2``, ``views/rect`` and ``views/c0``, and the sign-off
+compares them with the ones just built. After a new layout, ``make views-update``
+(``views-update-b0``, ``views-update-b1``, ``views-update-b2``, ``views-update-rect``,
 ``views-update-c0``) copies them there. The GDS, netlist and parasitics are built and not committed. ``pte.sha256``
 beside them holds their SHA-256 sums, which the run record quotes.
 
 Choosing a grade
 ================
 
-The first choice is the outline. A0, B0, B1 and C0 share the L, whose notch holds the
+The first choice is the outline. A0, B0, B1, B2 and C0 share the L, whose notch holds the
 scheduler, and pte-rect is a rectangle that the scheduler abuts on the east.
 
 .. list-table::
@@ -27,7 +30,7 @@ scheduler, and pte-rect is a rectangle that the scheduler abuts on the east.
    :widths: 16 42 42
 
    * - Item
-     - A0, B0, B1, C0
+     - A0, B0, B1, B2, C0
      - pte-rect
    * - Outline
      - L in a 220.32 x 220.32 um box, notch of 110.16 um in the northeast corner
@@ -51,7 +54,8 @@ scheduler, and pte-rect is a rectangle that the scheduler abuts on the east.
      - 14 VDD, 16 VSS
      - 12 VDD, 15 VSS
    * - Function and clocks
-     - A0 980 ps; B0 943 ps; B1 943 ps with the loss rule's off value; C0 B1's function at 869 ps
+     - A0 980 ps; B0 943 ps; B1 943 ps with the loss rule's off value; B2 B1 with lanes ahead of
+       the generator at 943 ps; C0 B1's function at 869 ps
      - B1's function at 943 ps
 
 A0, B0 and B1 have the same outline, pins, pin order, power straps, macros and clock tree, so
@@ -79,6 +83,14 @@ are B1's, so software and the chip's logic take it as B1.
      - the chip runs it at 1.06 GHz and software needs the streak rule alone (loss_threshold = 0).
        Every other rule, register and reset value is B0's, so software written for B0 runs on B1
        unchanged as long as it never writes a loss_threshold of 0
+   * - B2
+     - 943 ps
+     - the chip runs it at 1.06 GHz and its dead paths can fill two slot banks with outstanding
+       probes (design review R-16): B2's lanes then go ahead of the generator and drop no return
+       of a live path, at the cost of the generator's rate in that state (about 630 probes per
+       1,000 cycles, against about 800 on B1). Registers, ports, reset values and every rule
+       software sees are B1's; only the order on the slot banks differs (specification, section
+       *Slot-bank order*)
    * - C0
      - 869 ps
      - the chip runs the engine at 1.15 GHz in A0's slot. It behaves as B1, and its views
@@ -98,6 +110,15 @@ reads the new timing models and SDC at 869 ps.
 B1 changes only metal above the cells: the same cells stand in the same places, twelve spare
 gates take the new logic, and 30 nets are wired again (``runs/b1-eco.rst``). Its timing models
 differ from B0's by the new gates on the loss terms, which no port arc passes.
+
+B2 is B1's layout with 50 new cells (eight registers and 42 gates) between the slot banks and
+the generator, no cell of B1 moved, and new wire on M1 to M7 only (``runs/b2-eco.rst``). An
+integrator swaps ``views/b1`` for ``views/b2`` in the same floorplan: the abstract equals B1's
+below its first line (outline, pins, straps and obstructions), while the timing models, the SDC
+and the scan chain list are B2's own and replace B1's: the models are written from B2's layout
+(cell area 7.0 um2 larger, and some arcs change with the new loads), and the chain list has eight
+new flops, one each in chains 7, 8 and 10 to 15, which now hold 853 flops. A chip's scan patterns
+must be made again from B2's chain list.
 
 Views
 =====
@@ -158,6 +179,11 @@ Which layout made them:
      - signoff-7, release-b1, release-b1-1.2 and release-b1-1.3 (``make b1`` on that B0 layout)
      - ``make views-b1`` on that layout; ``rebuilt`` passed in every run
      - ``make views-check-b1``
+   * - B2
+     - signoff-b2-1 (``make b2`` on B1's layout, commit d57fc49), built again for
+       release-b2-1.5 (commit 24a8ddc)
+     - ``make views-b2`` on that layout; ``rebuilt`` passed in both runs
+     - ``make views-check-b2``
    * - pte-rect
      - rect-1 (``make rect``, commit f745e97's scripts), built again for signoff-rect,
        release-rect-1.2 and release-rect-1.3
@@ -300,18 +326,19 @@ The chip provides what *Path telemetry engine: integration notes* asks for. In s
 Open items
 ==========
 
-All five grades pass their release runs of release 1.4 and the project's own checks
-(``runs/release-1.4.rst``, one ``make signoff SIGNOFF_FLAGS=--release`` of commit abaf918). C0's
-views in ``views/c0`` are the ones that run built: its ``rebuilt`` check passed on all seven
-text views (the abstract, the three Liberty models, both SDC files and the scan chains), which
-are byte for byte the committed ones, and its abstract equals A0's (``make lef-match``). Its
-netlist and SPEF files have the sums of the views handed off with release 1.3. What the views
+A0, B0, B1, pte-rect and C0 pass their release runs of release 1.5 and the project's own checks
+(``runs/release-1.5.rst``, one ``make signoff SIGNOFF_FLAGS=--release`` of commit 24a8ddc), with
+the netlist and SPEF sums of release 1.4. B2 passed every check of that run but ``record``, which
+found no row for B2 in the sign-off's record at that commit; its views in ``views/b2`` are the
+ones that run built (``rebuilt`` passed on all seven), and its own checks passed. B2 is therefore
+not signed off by release 1.5, although no check of its design or layout failed. What the views
 leave as estimates is said above.
-One behaviour of the engine is open (design review R-16): when the outstanding probes of dead
-paths that share path[2:0] fill two of the four slot banks, the receive lanes can wait behind the
-probe generator and drop returns of live paths, which are then charged as losses, so the health
-unit can clear a live path. It was shown only in a testbench that fills those banks at full
-probe rate; no fix is in this release.
+Design review R-16 is fixed in B2 and stays an erratum of A0, B0, B1, pte-rect and C0: when
+the outstanding probes of dead paths that share path[2:0] fill two of the four slot banks, their
+receive lanes can wait behind the probe generator and drop returns of live paths, which are then
+charged as losses, so the health unit can clear a live path. A chip that can meet that state
+takes B2. Design review R-18 is open in every grade, B2 included: with one slot bank full and
+more than about three quarters of the probes coming back, lanes can still drop returns.
 The power rules of the specification (record banks enabled only for work that a user takes, and
 counter clock gates opened only when the counter changes) hold on every grade's netlists in the
 project's own runs. One surviving mutant, a reset corner of the core bridge, is argued not to

@@ -536,3 +536,24 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - not run
      - RTL only
      - commit a9be9ad; runs/bench-period.rst, section *The probe on B2*
+   * - release-a0-1.5, release-b0-1.5, release-b1-1.5, release-rect-1.5, release-c0-1.5
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean build in a fresh clone beside the
+       lock: SIGNOFF PASS on each (30, 31, 31, 30 and 30 passed), every own check passed,
+       netlists and SPEF equal to release 1.4's
+     - +33.9, +10.4, +10.4, +35.6, +24.1
+     - 0
+     - +8.6, +12.6, +12.6, +11.1, +12.2 (FF)
+     - 0
+     - 0
+     - 50,726, 50,728, 50,728, 52,358, 51,592
+     - commit 24a8ddc; see runs/release-1.5.rst
+   * - release-b2-1.5
+     - the same ``make signoff``: SIGNOFF FAIL pte-b2, 30 passed, ``record`` failed (no row for
+       pte-b2 at the release commit); own checks passed
+     - +10.4
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 50,778
+     - commit 24a8ddc; see runs/release-1.5.rst
