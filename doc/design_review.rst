@@ -20,7 +20,12 @@ open as an erratum of A0, B0, B1, pte-rect and C0. R-17 comes from a reading of 
 build's restart rules. B2-1 to B2-10 and R-18 come from one reading of the specification's
 section *Slot-bank order* and the plan's section *B2* before B2's RTL was written. The reader
 built the intended RTL in a scratch copy, ran it on the testbench and on R-16's probe, and read
-the slack of the joined nets on B1's layout. RT-1 to RT-5 come from a
+the slack of the joined nets on B1's layout. B3-1 to B3-7 come from one reading of the plan's
+section *B3* and the specification's *Slot-bank order* before B3's RTL was written, with the
+intended RTL built in a scratch copy of B2's and run on B2's testbench and on the plane-failure
+case, and B2's netlist traced from the pointer's inputs. The section was then rewritten with the
+fixes below, which came from that reading, and the rewritten section was not read again as a
+whole. RT-1 to RT-5 come from a
 reading of the plan's section on the rectangular derivative before its first
 layout, against the requirements and the derivative's own targets. FG-1 to
 FG-5 come from a reading of the plan's section on the faster grade C0 against
@@ -522,15 +527,89 @@ fail with its own error.
      - Every bench run (``bank_rotation``)
    * - R-18
      - medium
-     - Open in every grade. With one slot bank full and three free, lanes
-       can drop returns of live paths when more than about three quarters
-       of the probes come back: each of the three banks then needs about
-       (2 + f) / 3 of its cycles. The dropped slots leak until their
-       timeout and can drain the pool into R-16's state.
-     - None yet. Holding banks there breaks the specified rate of one
-       probe a cycle with three or four banks, so the fix needs a
-       specification change and a renewed lock.
-     - The directed one-full-bank run of review finding B2-2 (scratch copy)
+     - With one slot bank full and three free, lanes can drop returns of
+       live paths when more than about three quarters of the probes come
+       back: each of the three banks then needs about (2 + f) / 3 of its
+       cycles. The dropped slots leak until their timeout and can drain
+       the pool into R-16's state. In the field the state comes from the
+       bank order, which follows path[3:0] at full rate (B3-2), so one
+       dead plane of 16 fills one bank.
+     - Closed for B3 at its cause: the bank order no longer follows the
+       path, so the network, which cannot see the slot, does not bring one
+       bank to full while three stay free. A testbench that holds the
+       returns of one bank still reaches the state, and B3 drops there as
+       B2 does (specification, *Slot-bank order*). Open as an erratum of
+       A0, B0, B1, B2, pte-rect and C0.
+     - ``make plane-failure`` and ``make plane-failure-b2`` fail (one bank
+       full of dead probes, up to 56 live returns dropped on B2);
+       ``make plane-failure-b3`` passes 10 of 10; ``make bank-order-fault``
+   * - B3-1
+     - high
+     - A skip of one bank at a group's end is taken up at full rate. With
+       ``descriptor_ready`` high the generator writes a slot's entry four
+       takes after taking it, so when the pointer skips the bank whose
+       turn it was, it lands on the bank being written, and the take falls
+       where it would have. With index 6 dead at TIMEOUT 1,000 units the
+       plan's RTL filled bank 3 as B2 does (242 dead probes, 1 free slot)
+       and dropped 19 live returns (B2 16).
+     - The pointer moves on by the LFSR's two low bits at a group's end,
+       which the write turns into one or two banks. The reviewer's copy
+       with this step kept the fullest bank at 169 and passed.
+     - ``make plane-failure-b3`` (fullest bank 83 to 88, no drop); the
+       plane failure's rule that no bank holds more than half of the dead
+       probes, in ``test=same_bank``
+   * - B3-2
+     - high
+     - The stated cause was wrong. At full rate A0 to B2 take bank
+       (*n* + *n* div 4) mod 4 plus a constant, which follows path[3:0],
+       not path[1:0], and the quarter-dead field case spreads evenly and
+       drops nothing on A0 and B2. ``model/bank_spread.py`` left out the
+       write, so its rotation column was wrong.
+     - The plan's *Cause, as measured* gives the runs, the field case is
+       one dead plane of 16 (path[3:0]), and the script models the write
+       four to six takes behind.
+     - The plane-failure runs on A0, B2 and B3 (``runs/b3-eco.rst``)
+   * - B3-3
+     - high
+     - With one bank full, a step breaks the three-bank rotation in which
+       the written bank is always the one just taken: ``test=slot_races``
+       missed an issue cycle with three banks free (bank 0 full) at cycle
+       40018 on the plan's RTL.
+     - The step is made only after all four banks have shown free slots for
+       16 cycles (a settle count, loaded with 15 while a bank shows none),
+       since a slot freed in a full bank shows four banks free for a few
+       cycles (B2-4).
+     - Every run of B3's testbench (``issue_every_cycle``), starts 0 to 3
+   * - B3-4
+     - medium
+     - Nothing backed the rule of 16 descriptors for the step: the slot-bank
+       model has no passed-over count and only two free banks.
+     - The model ``bank_order`` counts the takes that pass over a bank with
+       free slots, with three and four banks free and the step.
+     - ``make model``; ``bank_rotation`` in every bench run (largest gap 9)
+   * - B3-5
+     - medium
+     - In B2's netlist each ``next_bank`` D pin is driven by an AO32 that
+       merges the take, and the take comes late from the offer. A step
+       added after it without the take would move the pointer on stalled
+       cycles, and the plan's budget left out the take's path.
+     - The step includes the take (``group_end``), and the plan budgets the
+       take's path and the tap. The slack of the tapped and joined nets is
+       read before and after.
+     - The own equivalence proof of B3's netlist against its RTL;
+       ``runs/b3-eco.rst`` (slack through the joined nets)
+   * - B3-6
+     - low
+     - The group count equals the generator's path[1:0], since both step on
+       every take and only the core reset clears them.
+     - The plan says so, and keeps a count of its own to put no load on the
+       path register, which addresses the entropy table.
+     - Review of the text
+   * - B3-7
+     - low
+     - The plan called B3 the fifth grade.
+     - It is the seventh.
+     - Review of the text
 
 In the RTL a record write comes two cycles after its read, not three as in
 the case of DR-4. Same-bank events issued 1, 2 and 3 cycles apart still cover

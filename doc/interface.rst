@@ -381,10 +381,11 @@ and only while ``probe_enable`` is 1 and the core is ready. With
 ``descriptor_ready`` high and free slots in three or four slot banks it offers
 exactly one every PACING.gap + 1 cycles. With PACING.gap = 0 and free slots in
 two banks only it offers at least 3 descriptors in every 5 cycles, and with one
-bank only at least 1 in every 3 cycles. In B2 these two rates hold while no
+bank only at least 1 in every 3 cycles. In B2 and B3 these two rates hold while no
 return for a slot in those banks has been presented in the last 272 cycles,
 and at least 1 descriptor in every 14 cycles holds there always (section
-*Slot-bank order*). Probing never stops while a slot is free. Descriptors held back by a low ``descriptor_ready`` may leave back to
+*Slot-bank order*). Probing never stops while a slot is
+free. Descriptors held back by a low ``descriptor_ready`` may leave back to
 back when it rises.
 
 - The walk visits every path in turn. The descriptor with sequence number *n*
@@ -392,10 +393,11 @@ back when it rises.
 - The slot is one that is free, and no slot is given twice while it is
   outstanding. The banks (slot[1:0]) are taken in turn after the bank of the
   previous descriptor, and a bank is skipped when it has no free slot ready, its
-  port is busy in that cycle or, in B2, it is held for the lanes, so the order
-  of slot numbers is otherwise
-  free. A bank with free slots is never passed over for more than 16
-  descriptors in a row.
+  port is busy in that cycle or, in B2 and B3, it is held for the lanes, so the
+  order of slot numbers is otherwise
+  free. In B3 the turn after every fourth descriptor also moves on by the two
+  low bits of the bank-order LFSR (section *Slot-bank order*). A bank with free
+  slots is never passed over for more than 16 descriptors in a row.
 - The generation is the slot's previous generation plus one, with 63 followed
   by 1. The first use of a slot after a core reset has generation 1.
 - The slot is outstanding from the edge that takes the descriptor until a good
@@ -566,10 +568,80 @@ and a hold lasts one cycle after the last refusal, with 16 cycles to spare.
 
 With one slot bank full and three free, nothing is held, and lanes can still
 drop returns of live paths when more than about three quarters of the probes
-come back (design review R-18, open in every grade). Each of the three banks
-then needs about (2 + f) / 3 of its cycles, and holding banks there would
-break the rate of one probe a cycle that the specification gives for three
-banks.
+come back (design review R-18). Each of the three banks then needs about
+(2 + f) / 3 of its cycles, and holding banks there would break the rate of one
+probe a cycle that the specification gives for three banks.
+
+In A0 to B2 the bank order follows the path. With ``descriptor_ready`` high
+the generator writes a slot's entry four takes after it took the slot, and the
+write falls on the bank whose turn it is, so the order repeats every 16 takes
+and the bank is a fixed function of path[3:0]. With a pacing gap the order is
+the plain rotation, and the bank follows path[1:0]. The probes of dead paths
+that share those bits wait in one bank until their timeout. One failed plane
+of 16 (one entropy index value) at full rate then fills that bank while the
+other three stay free, which is R-18's state, an erratum of those grades.
+
+B3 breaks the tie. A two-bit count of taken descriptors marks the last take of
+each group of four (path[1:0] = 3), and a seven-bit LFSR (x^7 + x + 1, period
+127, set to 1 by the core reset) steps at that take. There the turn moves on by
+the LFSR's two low bits as well, once every bank has shown free slots in the
+search registers for 16 cycles. The start of each group then moves by a
+pseudo-random one or two banks at full rate, so the probes of any set of dead
+paths spread over the four banks, and R-18's state is not reached from the
+network, which cannot see the slot. With a bank full there is no step, so the
+three-bank rotation of B2 keeps one take a cycle. The offer, the holds and the
+order of the table above are those of B2, so B3 keeps B2's rates and wait
+bounds.
+
+The outcomes below were measured at 943 ps with PACING.gap 0 and every live
+probe returning, from the failure on, for two timeouts or four (record *B3
+ECO*). "Fullest bank" is the most dead probes sent within one timeout that a
+bank held. A0 and B0 to B2 share the order, and B2 stands for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Dead paths (TIMEOUT)
+     - A0 to B2
+     - B3
+   * - path[3:0] = 3, one plane of 16 (1,000 units)
+     - one bank full of dead probes (fullest 178 to 249), live returns
+       dropped in 4 of 10 runs (9 to 56), 1,000 probes per 1,000 cycles
+     - no drop, 1,000 per 1,000 cycles, fullest 83 to 88 (33% of the
+       dead probes at most)
+   * - path[2:0] = 3, one plane of 8 (1,000 units)
+     - two banks full for about 3,000 cycles (R-16's state), about 920 per
+       1,000 cycles, no drop in B2
+     - no drop, 1,000 per 1,000 cycles, fullest 149 to 153
+   * - path[1:0] = 3, one plane of 4 (300 units)
+     - no drop, 1,000 per 1,000 cycles, fullest 80
+     - no drop, 1,000 per 1,000 cycles, fullest 90
+   * - path[1:0] = 3 (1,000 units)
+     - the pool fills as a whole, no drop, 813 to 821 per 1,000 cycles
+     - the pool fills as a whole, no drop, 837 to 843 per 1,000 cycles
+   * - one destination (1,000 units)
+     - no drop, 1,000 per 1,000 cycles, fullest 8
+     - the same
+   * - a random quarter (300 units)
+     - no drop, 1,000 per 1,000 cycles, fullest 92 to 97
+     - no drop, 1,000 per 1,000 cycles, fullest 98 to 99
+   * - path[1:0] = 3 and 10% of the other returns lost (300 units)
+     - no drop, 1,000 per 1,000 cycles
+     - the same
+
+While the pool is full the generator takes each slot as it is freed, so its rate
+is the rate of good returns and timeouts (635 per 1,000 cycles with a quarter
+dead at TIMEOUT 1,500 units), in every grade.
+
+In B3 no slot bank holds more than half of the dead probes sent within the
+last timeout while 128 or more of a set of paths are outstanding, and the
+testbench checks this for the planes above. A testbench that holds the returns
+of one slot bank, which a network cannot do, still brings that bank to full
+with the other three free. B3 drops returns there as B2 does: with TIMEOUT 300
+units, over four timeouts, about 500 with every other probe coming back, about
+150 with 90%, 0 to 42 with 85% and none with 80% or fewer, where the full pool
+already holds the rate below 910 per 1,000 cycles.
 
 The order leaves the other rules alone. The generator's write is never
 delayed and never meets its own read, because a written bank is never
