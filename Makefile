@@ -7,6 +7,7 @@ include tools/views.mk
 include tools/eco.mk
 include tools/b1.mk
 include tools/b2.mk
+include tools/b3.mk
 include tools/rect.mk
 include tools/c0.mk
 include tools/mutant22.mk
@@ -19,7 +20,8 @@ include tools/ci.mk
 CONFIG = signoff/pte.toml
 CI_OUT = build/ci
 
-.PHONY: all function early ci own-checks own-checks-b0 own-checks-b1 own-checks-b2 own-checks-rect own-checks-c0
+.PHONY: all function early ci own-checks own-checks-b0 own-checks-b1 own-checks-b2 own-checks-b3 own-checks-rect \
+	own-checks-c0
 
 # Every result of the A0 layout, from the committed files.
 all: finish views pictures
@@ -74,6 +76,18 @@ own-checks-b2: $(B2_SOURCE_DIR)/patched
 	@failed=""; \
 	for check in $(OWN_CHECKS_B2); do $(MAKE) --no-print-directory $$check $(B2_CHECKS) || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks of B2 failed:$$failed"; exit 1; fi
+
+# THE OWN CHECKS ON B3
+# As B2's, against B3's patched RTL.
+OWN_CHECKS_B3 = equivalence scan-shift four-state targets
+B3_CHECKS = STAGE=6_final CHECKS_RESULTS=$(B3_DIR) CHECKS_OUT=$(CURDIR)/build/checks/b3 TARGET_STAGES=6_final \
+	EQUIVALENCE_WORK=$(CURDIR)/build/equivalence/b3 EQUIVALENCE_DESIGN=designs/b3.json \
+	EQUIVALENCE_STAGES=$(B3_SYNTH)/1_2_stages FOUR_STATE_RTL="$(shell python3 tools/rtl_files.py designs/b3.json)"
+
+own-checks-b3: $(B3_SOURCE_DIR)/patched
+	@failed=""; \
+	for check in $(OWN_CHECKS_B3); do $(MAKE) --no-print-directory $$check $(B3_CHECKS) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks of B3 failed:$$failed"; exit 1; fi
 
 # THE OWN CHECKS ON PTE-RECT
 # The final netlist against the patched RTL, with the stages of its own synthesis as hints, its
@@ -187,6 +201,20 @@ lane-fill-full-rate:
 lane-fill-full-rate-b2: $(B2_SOURCE_DIR)/patched
 	tests/lane_fill_probe.sh build/bench-period/lane-fill-full-rate-b2 designs/b2.json
 
+# DESIGN REVIEW R-18: THE PLANE FAILURE
+# A probe, not a check, and not part of CI: test=plane_failure on a grade's own RTL at its own period, in ten runs
+# over traffic seeds and starts. It prints each run's verdict and the live returns that the lanes dropped, and
+# fails when any run fails. A bench without the test gets it from tests/cases/plane_failure.patch.
+.PHONY: plane-failure plane-failure-b2 plane-failure-b3
+plane-failure:
+	tests/plane_failure_probe.sh build/bench-period/plane-failure
+
+plane-failure-b2: $(B2_SOURCE_DIR)/patched
+	tests/plane_failure_probe.sh build/bench-period/plane-failure-b2 designs/b2.json
+
+plane-failure-b3: $(B3_SOURCE_DIR)/patched
+	tests/plane_failure_probe.sh build/bench-period/plane-failure-b3 designs/b3.json
+
 # B1 SOURCE
 # B1 is B0 with the loss rule's off value. Its RTL and bench are the frozen ones with the patches
 # in eco/b1 applied to a copy, which is made again when a patch or a frozen file changes content.
@@ -230,3 +258,23 @@ $(B2_SOURCE_DIR)/patched: $(FLOW_STAMPS)/b2_source.sum
 
 .PHONY: b2-source
 b2-source: $(B2_SOURCE_DIR)/patched
+
+# B3 SOURCE
+# B3 is B2 with the bank order that does not follow the path (design review R-18). Its copy takes
+# B1's and B2's patches and then those in eco/b3, and is made again, by content, as B2's is.
+SUM_b3_source = $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv) $(wildcard eco/b1/*.patch eco/b2/*.patch eco/b3/*.patch)
+
+$(FLOW_STAMPS)/b3_source.sum: FORCE
+	+@mkdir -p $(@D)
+	+@sha256sum $(SUM_b3_source) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B3_SOURCE_DIR)/patched: $(FLOW_STAMPS)/b3_source.sum
+	+rm -rf $(B3_SOURCE_DIR)
+	+mkdir -p $(B3_SOURCE_DIR)
+	+cp -r rtl tb $(B3_SOURCE_DIR)/
+	+for patch in eco/b1/*.patch eco/b2/*.patch eco/b3/*.patch; do patch -d $(B3_SOURCE_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	+touch $@
+
+.PHONY: b3-source
+b3-source: $(B3_SOURCE_DIR)/patched
