@@ -8,7 +8,7 @@ STARTS ?= 1 2 3
 BENCH_TAG ?= $(basename $(notdir $(BENCH_DESIGN)))
 BENCH_PERIOD_OUT = $(BENCH_PROJECT)/build/bench-period/$(BENCH_TAG)-$(PERIOD_NS)
 
-.PHONY: bench-period rtt-saturates-fault lane-hold-fault
+.PHONY: bench-period rtt-saturates-fault lane-hold-fault bank-order-fault
 
 # BENCH AT ANY PERIOD
 # Every run of BENCH_DESIGN's bench at PERIOD_NS from each of STARTS. It fails if any run does not
@@ -47,3 +47,17 @@ lane-hold-fault:
 		BENCH_RUNS=test=same_bank $(BENCH_TOOLS)/bench_period.sh $(LANE_HOLD_FAULT) )
 	grep -q '^FAIL start 0 test=same_bank ' $(LANE_HOLD_FAULT)/summary.txt
 	grep -m 1 -o 'BENCH FAIL.*lane_wait_bound: [0-9]* returns of live paths dropped.*' $(LANE_HOLD_FAULT)/start0/test=same_bank.log
+
+# BANK ORDER
+# B3's bench on B2's RTL, whose bank order follows the path (design review R-18). same_bank, whose
+# last step is the plane failure, must fail on it at B3's period, with the returns of live paths
+# that the lanes dropped while one slot bank was full.
+BANK_ORDER_FAULT = $(BENCH_PROJECT)/build/bench-period/bank-order-fault
+
+bank-order-fault:
+	$(MAKE) -C $(BENCH_PROJECT) --no-print-directory b2-source b3-source
+	rm -rf $(BANK_ORDER_FAULT)
+	! ( cd $(BENCH_PROJECT) && BENCH_DESIGN=designs/b3.json BENCH_RTL_DIR=build/b2/source/rtl PERIOD_NS=0.943 STARTS=0 \
+		BENCH_RUNS=test=same_bank $(BENCH_TOOLS)/bench_period.sh $(BANK_ORDER_FAULT) )
+	grep -q '^FAIL start 0 test=same_bank ' $(BANK_ORDER_FAULT)/summary.txt
+	grep -m 1 -o 'BENCH FAIL.*plane_failure: [0-9]* returns of live paths dropped.*' $(BANK_ORDER_FAULT)/start0/test=same_bank.log

@@ -21,6 +21,7 @@ POWER_RULES_DESIGN_a0 = $(PROJECT_DIR)/design.json
 POWER_RULES_DESIGN_b0 = $(PROJECT_DIR)/designs/b0.json
 POWER_RULES_DESIGN_b1 = $(PROJECT_DIR)/designs/b1.json
 POWER_RULES_DESIGN_b2 = $(PROJECT_DIR)/designs/b2.json
+POWER_RULES_DESIGN_b3 = $(PROJECT_DIR)/designs/b3.json
 POWER_RULES_DESIGN_rect = $(PROJECT_DIR)/designs/rect.json
 POWER_RULES_DESIGN_c0 = $(PROJECT_DIR)/designs/c0.json
 
@@ -32,13 +33,15 @@ POWER_RULES_NETLIST_b1_synth = $(POWER_RULES_BUILD)/b1/synth/1_2_yosys.v
 POWER_RULES_NETLIST_b1_final = $(POWER_RULES_BUILD)/b1/final/6_final.v
 POWER_RULES_NETLIST_b2_synth = $(POWER_RULES_BUILD)/b2/synth/1_2_yosys.v
 POWER_RULES_NETLIST_b2_final = $(POWER_RULES_BUILD)/b2/final/6_final.v
+POWER_RULES_NETLIST_b3_synth = $(POWER_RULES_BUILD)/b3/synth/1_2_yosys.v
+POWER_RULES_NETLIST_b3_final = $(POWER_RULES_BUILD)/b3/final/6_final.v
 POWER_RULES_NETLIST_rect_synth = $(POWER_RULES_BUILD)/rect/results/asap7/pte/base/1_2_yosys.v
 POWER_RULES_NETLIST_rect_final = $(POWER_RULES_BUILD)/rect/results/asap7/pte/base/6_final.v
 POWER_RULES_NETLIST_c0_synth = $(POWER_RULES_BUILD)/c0/results/asap7/pte/base/1_2_yosys.v
 POWER_RULES_NETLIST_c0_final = $(POWER_RULES_BUILD)/c0/results/asap7/pte/base/6_final.v
 
-# A0 and B0 run the frozen bench, B2 its own patched copy, and the other grades B1's.
-POWER_RULES_SOURCE_DIR = $(if $(filter b2,$(GRADE)),$(B2_SOURCE_DIR),$(B1_SOURCE_DIR))
+# A0 and B0 run the frozen bench, B2 and B3 their own patched copies, and the other grades B1's.
+POWER_RULES_SOURCE_DIR = $(if $(filter b2,$(GRADE)),$(B2_SOURCE_DIR),$(if $(filter b3,$(GRADE)),$(B3_SOURCE_DIR),$(B1_SOURCE_DIR)))
 POWER_RULES_BENCH_DIR = $(if $(filter a0 b0,$(GRADE)),$(PROJECT_DIR)/tb,$(POWER_RULES_SOURCE_DIR)/tb)
 POWER_RULES_BENCH = $(POWER_RULES_BENCH_DIR)/pte_model.sv $(POWER_RULES_BENCH_DIR)/pte_tb.sv $(PROJECT_DIR)/tests/pte_rules_tb.sv
 POWER_RULES_SOURCE = $(if $(filter a0 b0,$(GRADE)),,$(POWER_RULES_SOURCE_DIR)/patched)
@@ -73,8 +76,8 @@ power-rules-gates: $(POWER_RULES_CELLS)/cells.stamp $(POWER_RULES_SOURCE)
 		$(POWER_RULES_NETLIST_$(GRADE)_$(NETLIST)) $(POWER_RULES_BENCH)
 
 # Every grade's two netlists, one after another, with a line each at the end.
-POWER_RULES_NETLISTS = a0_synth a0_final b0_synth b0_final b1_synth b1_final b2_synth b2_final rect_synth rect_final \
-	c0_synth c0_final
+POWER_RULES_NETLISTS = a0_synth a0_final b0_synth b0_final b1_synth b1_final b2_synth b2_final b3_synth b3_final \
+	rect_synth rect_final c0_synth c0_final
 
 power-rules-netlists:
 	@mkdir -p $(POWER_RULES_OUT); failed=""; \

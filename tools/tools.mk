@@ -136,7 +136,7 @@ $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 
 flow-clean:
 	rm -rf $(FLOW_WORK) $(VIEWS) $(PROJECT_DIR)/build/b0 $(PROJECT_DIR)/build/b1 $(PROJECT_DIR)/build/b1-held \
-		$(PROJECT_DIR)/build/b2 $(PROJECT_DIR)/build/rect $(PROJECT_DIR)/build/c0
+		$(PROJECT_DIR)/build/b2 $(PROJECT_DIR)/build/b3 $(PROJECT_DIR)/build/rect $(PROJECT_DIR)/build/c0
 
 # CHECKS OF A STAGE
 # STAGE names the database (3_place by default).
@@ -169,14 +169,14 @@ $(PROJECT_DIR)/build/pictures/place_congestion.png: $(FLOW_RESULTS)/3_place.def 
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(PROJECT_DIR)/flow/picture.tcl > $(FLOW_LOGS)/picture_congestion.log 2>&1
 
 # SIGN-OFF
-# The whole flow of the six grades from a clean build, then every check of A0, B0, B1, B2,
+# The whole flow of the seven grades from a clean build, then every check of A0, B0, B1, B2, B3,
 # pte-rect and C0, one sign-off at a time. signoff-partial runs the quick checks on the A0 layout as it
 # stands.
 .PHONY: signoff signoff-partial
 signoff:
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk flow-clean
-	$(MAKE) -C $(PROJECT_DIR) finish views pictures b0 views-b0 b1 views-b1 b2 views-b2 rect views-rect \
-		c0 views-c0
+	$(MAKE) -C $(PROJECT_DIR) finish views pictures b0 views-b0 b1 views-b1 b2 views-b2 b3 views-b3 \
+		rect views-rect c0 views-c0
 	status=0; \
 	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pte.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pte-a0 || status=1; \
 	$(MAKE) -C $(PROJECT_DIR) own-checks STAGE=6_final || status=1; \
@@ -186,6 +186,8 @@ signoff:
 	$(MAKE) -C $(PROJECT_DIR) own-checks-b1 || status=1; \
 	$(SIGNOFF) run signoff/pte.toml -D variant=b2 -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pte-b2 || status=1; \
 	$(MAKE) -C $(PROJECT_DIR) own-checks-b2 || status=1; \
+	$(SIGNOFF) run signoff/pte.toml -D variant=b3 -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pte-b3 || status=1; \
+	$(MAKE) -C $(PROJECT_DIR) own-checks-b3 || status=1; \
 	$(SIGNOFF) run signoff/pte.toml -D variant=rect -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pte-rect || status=1; \
 	$(MAKE) -C $(PROJECT_DIR) own-checks-rect || status=1; \
 	$(SIGNOFF) run signoff/pte.toml -D variant=c0 -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pte-c0 || status=1; \
