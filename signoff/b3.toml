@@ -1,0 +1,82 @@
+include = ["signoff/pte-b3.limits.toml", "signoff/l_bumps.toml"]
+design = "designs/b3.json"
+
+[vars]
+b3_dir = "build/b3/final"      # where make b3 leaves the layout
+
+# MODES
+# B2's constraints at B2's period, with A0's absolute setup uncertainty.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD = "943" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.943              # 1.06 GHz
+uncertainty_ns = [0.008, 0.0294]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func"]
+period_ns = 1.886              # half the core clock
+uncertainty_ns = [0.008, 0.0588]
+
+# ECO START
+# A functional change of B2: new cells in free sites beside the logic that they join, and no B2
+# cell moved or removed. The netlist and its logic change with the function, the base layers
+# with the new cells and the fill that gives way to them, and the clock tree with its nine new
+# sinks, so none of these is kept. The layers listed are those that the ECO's routing leaves
+# exactly as B2 has them.
+[frozen]
+start = "build/b2/final/6_final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+
+[files]
+synth = "build/b3/synth/1_2_yosys.v"
+def = "$b3_dir/6_final.def"
+gds = "$b3_dir/6_final.gds"
+
+# POWER RULES
+# The design's bench with the record bank and counter gate rules bound to the macros and gates.
+[[extra_bench]]
+top = "pte_rules_tb"
+files = ["build/b3/source/tb/pte_model.sv", "build/b3/source/tb/pte_tb.sv", "tests/pte_rules_tb.sv"]
+plusargs = [
+    "+test=workload",
+    "+test=burst",
+    "+test=ready_dips",
+    "+test=slot_races",
+    "+test=health",
+    "+test=same_bank",
+    "+test=axi_phase",
+    "+test=core_reset",
+    "+test=axi_reset",
+    "+test=both_resets +seed=3",
+    "+test=backpressure",
+    "+test=random +seed=1",
+]
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/b3/*.lef"
+built = "build/views/b3/*.lef"
+
+[[rebuilt]]
+committed = "views/b3/*.lib"
+built = "build/views/b3/*.lib"
+
+[[rebuilt]]
+committed = "views/b3/*.sdc"
+built = "build/views/b3/*.sdc"
+
+[[rebuilt]]
+committed = "views/b3/*.txt"
+built = "build/views/b3/*.txt"
