@@ -273,8 +273,9 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 
 # POINTER
-# At a group's end, once settled, next_bank takes the LFSR's two low bits as a further step.
-set step_off [gate NAND2x1_ASAP7_75t_R bank_step_off [list A $group_end B $settled]]
+# At a group's end, once settled, next_bank takes the LFSR's two low bits as a further step. The
+# old input already holds zero in reset, so the step is kept out of it there.
+set step_off [gate NAND3x1_ASAP7_75t_R bank_step_off [list A $group_end B $settled C $not_reset]]
 set step_0 [gate NOR2x1_ASAP7_75t_R bank_step_0 [list A $step_off B [lindex $low 0]]]
 set step_1 [gate NOR2x1_ASAP7_75t_R bank_step_1 [list A $step_off B [lindex $low 1]]]
 lassign $pointer_d d0 d1
