@@ -10,19 +10,19 @@ B1's function at 869 ps (1.15 GHz) in A0's outline with A0's pins. The sixth, pt
 function and clocks in a
 rectangle of 207.36 x 151.47 um, for a slot with the scheduler against its east edge. Each
 grade's views are made from its own final layout, A0's by ``make views``, B0's by ``make
-views-b0``, B1's by ``make views-b1``, B2's by ``make views-b2``, pte-rect's by ``make
-views-rect`` and C0's by ``make views-c0``, into ``build/views/a0``, ``b0``, ``b1``, ``b2``,
-``rect`` and ``c0``. The text views that a chip team reads are committed under ``views/a0``,
-``views/b0``, ``views/b1``, ``views/b2``, ``views/rect`` and ``views/c0``, and the sign-off
-compares them with the ones just built. After a new layout, ``make views-update``
-(``views-update-b0``, ``views-update-b1``, ``views-update-b2``, ``views-update-rect``,
-``views-update-c0``) copies them there. The GDS, netlist and parasitics are built and not committed. ``pte.sha256``
+views-b0``, B1's by ``make views-b1``, B2's by ``make views-b2``, B3's by ``make views-b3``,
+pte-rect's by ``make views-rect`` and C0's by ``make views-c0``, into ``build/views/a0``,
+``b0``, ``b1``, ``b2``, ``b3``, ``rect`` and ``c0``. The text views that a chip team reads are
+committed under ``views/a0``, ``views/b0``, ``views/b1``, ``views/b2``, ``views/b3``,
+``views/rect`` and ``views/c0``, and the sign-off compares them with the ones just built. After a
+new layout, ``make views-update`` (``views-update-b0``, ``views-update-b1``, ``views-update-b2``,
+``views-update-b3``, ``views-update-rect``, ``views-update-c0``) copies them there. The GDS, netlist and parasitics are built and not committed. ``pte.sha256``
 beside them holds their SHA-256 sums, which the run record quotes.
 
 Choosing a grade
 ================
 
-The first choice is the outline. A0, B0, B1, B2 and C0 share the L, whose notch holds the
+The first choice is the outline. A0, B0, B1, B2, B3 and C0 share the L, whose notch holds the
 scheduler, and pte-rect is a rectangle that the scheduler abuts on the east.
 
 .. list-table::
@@ -55,7 +55,8 @@ scheduler, and pte-rect is a rectangle that the scheduler abuts on the east.
      - 12 VDD, 15 VSS
    * - Function and clocks
      - A0 980 ps; B0 943 ps; B1 943 ps with the loss rule's off value; B2 B1 with lanes ahead of
-       the generator at 943 ps; C0 B1's function at 869 ps
+       the generator at 943 ps; B3 B2 with a bank order that does not follow the path at 943 ps;
+       C0 B1's function at 869 ps
      - B1's function at 943 ps
 
 A0, B0 and B1 have the same outline, pins, pin order, power straps, macros and clock tree, so
@@ -91,6 +92,15 @@ are B1's, so software and the chip's logic take it as B1.
        1,000 cycles, against about 800 on B1). Registers, ports, reset values and every rule
        software sees are B1's; only the order on the slot banks differs (specification, section
        *Slot-bank order*)
+   * - B3
+     - 943 ps
+     - the chip runs it at 1.06 GHz and a plane or spine of its fabric can fail while most
+       probes still come back (design review R-18). A0 to B2 take slot banks in an order that
+       follows the path's entropy index at full rate, so one dead plane of 16 fills one bank and
+       the lanes drop returns of live paths, which the scanner then charges as losses. B3 spreads
+       the dead probes over the four banks and keeps 1,000 probes per 1,000 cycles there.
+       Registers, ports, reset values and every rule software sees are B2's; only the order in
+       which slot numbers are given differs (specification, section *Slot-bank order*)
    * - C0
      - 869 ps
      - the chip runs the engine at 1.15 GHz in A0's slot. It behaves as B1, and its views
@@ -119,6 +129,14 @@ and the scan chain list are B2's own and replace B1's: the models are written fr
 (cell area 7.0 um2 larger, and some arcs change with the new loads), and the chain list has eight
 new flops, one each in chains 7, 8 and 10 to 15, which now hold 853 flops. A chip's scan patterns
 must be made again from B2's chain list.
+
+B3 is B2's layout with 60 new cells (13 registers and 47 gates) beside the free list's pointer,
+no cell of B2 moved, and new wire on M1 to M7 only (``runs/b3-eco.rst``). An integrator swaps
+``views/b2`` for ``views/b3`` in the same floorplan: the abstract equals B2's below its first
+line, while the timing models (cell area 10.0 um2 larger), the SDC and the scan chain list are
+B3's own. The chain list has 13 new flops in chains 7, 8 and 10 to 15, which now hold 854 or 855
+flops (852 in the others), and three chains change their inversion. A chip's scan patterns must
+be made again from B3's chain list.
 
 Views
 =====
