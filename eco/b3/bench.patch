@@ -1,6 +1,26 @@
 --- a/tb/pte_tb.sv
 +++ b/tb/pte_tb.sv
-@@ -1063,6 +1063,8 @@
+@@ -244,9 +244,10 @@
+   bit  dead_path [4096];
+   int  path_probes [4096] = '{default: 0};
+   bit  lanes_paused = 0;
+-  int  ready_mode = 0;              // 0 high, 1 one-cycle dips, 2 forced
++  int  ready_mode = 0;              // 0 high, 1 one-cycle dips, 2 forced, 3 at ready_edges
+   int  ready_dip_percent = 20;
+   bit  ready_forced = 1;
++  bit  ready_edges [longint];       // edges that take a descriptor in mode 3
+   bit  bitmap_background = 0;
+   int  bitmap_background_percent = 30;
+   bit  record_probe_cycles = 0;
+@@ -367,6 +368,7 @@
+     case (ready_mode)
+       0: descriptor_ready <= 1;
+       1: descriptor_ready <= descriptor_ready ? !chance(ready_dip_percent) : 1'b1;
++      3: descriptor_ready <= ready_edges.exists(cycle + 1);
+       default: descriptor_ready <= ready_forced;
+     endcase
+   end
+@@ -1063,6 +1065,8 @@
          if (lane_queue[l][i].due < cycle + 2 + i * spacing) lane_queue[l][i].due = cycle + 2 + i * spacing;
    endfunction
  
@@ -9,7 +29,7 @@
    // Stops probing, delivers every planned return and waits until every probe has been charged
    task automatic quiesce(string label);
      bit [31:0] updated;
-@@ -1079,7 +1081,8 @@
+@@ -1079,7 +1083,8 @@
      while (queued_returns() != 0 && cycle - start < 100000) @(posedge clk);
      if (queued_returns() != 0) fail($sformatf("%s: returns still queued", label));
      wait_cycles(64);
@@ -19,7 +39,7 @@
      start = cycle;
      forever begin
        read_counter(RECORDS_UPDATED, updated);
-@@ -1405,6 +1408,126 @@
+@@ -1405,6 +1410,126 @@
      axi_skew = 0;
    endtask
  
@@ -146,7 +166,113 @@
    // SLOT RACES
    function automatic void release_held_banks(bit [3:0] banks, int spacing);
      longint due;
-@@ -1557,9 +1680,18 @@
+@@ -1458,6 +1583,105 @@
+     release_held_banks(~full_banks, 2);
+   endtask
+ 
++  // SHORT SPELLS OF FOUR FREE BANKS
++  // Slot-bank order: "the turn moves on by the LFSR's two low bits as well, once every bank has shown free slots
++  // in the search registers for 16 cycles". With slot bank 0 full and ready high only at picked edges, each such
++  // edge lets the generator take one slot at the next edge. Two returns of bank 0 on an idle lane show all four
++  // banks free from 7 edges after the first one (freed 5 cycles later, seen 2 cycles late). A group's last take
++  // 13 cycles into that spell must leave the plain turn, and one 17 cycles in must take the step in some spells,
++  // so that the first bound cannot pass on a spell that starts later than counted here.
++  localparam int SPELL_TRIALS = 8;
++  localparam int SPELL_EARLY_TAKE = 20;           // edges from the first return to the group's last take
++  localparam int SPELL_LATE_TAKE = 24;
++
++  task automatic ready_pulse(longint edge_number);
++    ready_edges[edge_number] = 1;
++    while (cycle < edge_number + 2) @(posedge clk);
++  endtask
++
++  function automatic int port_bank();
++    return int'(descriptor_data[29:28]);
++  endfunction
++
++  task automatic short_spell_step();
++    int stepped [2];
++    ready_edges.delete();
++    ready_mode = 3;
++    hold_all = 1;
++    enable_probes(0);
++    wait_cycles(32);
++    if (descriptor_valid !== 1'b1) fail("short_spell_step: no descriptor waiting with ready low");
++    stepped = '{0, 0};
++    for (int trial = 0; trial < 2 * SPELL_TRIALS; trial++) begin
++      int     late;
++      longint first_return;
++      longint group_edge;
++      int     next_written;
++      int     group_bank;
++      int     next_bank;
++      int     plain_bank;
++      int     released;
++      late = trial / SPELL_TRIALS;
++
++      // next take ends a group
++      while (descriptor_data[9:8] != 2'd3) ready_pulse(cycle + 2);
++      wait_cycles(8);
++
++      // two returns of bank 0
++      first_return = cycle + 3;
++      released = 0;
++      for (int i = 0; i < held.size() && released < 2; i++)
++        if (held[i].data[29:28] == 2'd0) begin
++          schedule_return(trial % 4, first_return - 1 + released, held[i].data, 0, held[i].epoch);
++          held.delete(i);
++          i--;
++          released++;
++        end
++      if (released != 2) begin
++        fail("short_spell_step: no held returns of slot bank 0");
++        break;
++      end
++
++      // last take of the group, then the next take three edges later
++      group_edge = first_return + (late ? SPELL_LATE_TAKE : SPELL_EARLY_TAKE);
++      while (cycle < group_edge - 3) @(posedge clk);
++      ready_pulse(group_edge - 1);
++      next_written = port_bank();
++      ready_pulse(group_edge + 2);
++
++      // both reach the port four takes later
++      for (int i = 0; i < 2; i++) ready_pulse(cycle + 2);
++      group_bank = port_bank();
++      ready_pulse(cycle + 2);
++      next_bank = port_bank();
++      ready_pulse(cycle + 2);
++      plain_bank = (group_bank + 1) % 4;
++      if (plain_bank == next_written) plain_bank = (plain_bank + 1) % 4;
++      if (next_bank != plain_bank) stepped[late]++;
++
++      // bank 0 fills again
++      for (int i = 0; i < 40 && model.outstanding_in_bank[0] < 256; i++) ready_pulse(cycle + 2);
++      if (model.outstanding_in_bank[0] < 256) fail("short_spell_step: slot bank 0 did not fill again");
++      wait_cycles(8);
++    end
++    note($sformatf("short_spell_step: the turn took the step in %0d of %0d spells at 13 cycles and %0d of %0d at 17",
++                   stepped[0], SPELL_TRIALS, stepped[1], SPELL_TRIALS));
++    if (stepped[0] != 0)
++      fail($sformatf("short_spell_step: the turn took the LFSR step in %0d of %0d spells of 13 cycles of four free banks",
++                     stepped[0], SPELL_TRIALS));
++    if (stepped[1] == 0)
++      fail($sformatf("short_spell_step: the turn never took the LFSR step in %0d spells of 17 cycles of four free banks",
++                     SPELL_TRIALS));
++
++    write_register(CONTROL, 0);
++    ready_mode = 0;
++    ready_edges.delete();
++    wait_descriptors_idle();
++    hold_all = 0;
++    release_held_banks(4'b1110, 2);
++    while (queued_returns() != 0) @(posedge clk);
++  endtask
++
+   task automatic test_slot_races();
+     longint start;
+     int seen_full;
+@@ -1557,9 +1781,19 @@
        fail($sformatf("full_bank_skipped: %0d probes in %0d cycles with slot bank 0 full, expected one every cycle",
                       descriptors_in_window, cycle - start));
  
@@ -155,6 +281,7 @@
 +    write_register(CONTROL, 0);
 +    wait_descriptors_idle();
 +    while (queued_returns() != 0) @(posedge clk);
++    short_spell_step();
 +
      // two slot banks full, then three: at least 3 probes in every 5 cycles, then 1 in every 3
      fill_and_measure_banks(4'b0011, 3, 5, "two_banks_left");
@@ -165,7 +292,7 @@
      write_register(CONTROL, 0);
      begin
        bit [31:0] dropped;
-@@ -1908,6 +2040,9 @@
+@@ -1908,6 +2142,9 @@
      end
  
      lane_wait_bound();
@@ -175,7 +302,7 @@
    endtask
  
    // One lane floods record bank 0 at one return a cycle, twice what a run on one bank takes, while the
-@@ -2481,7 +2616,8 @@
+@@ -2481,7 +2718,8 @@
      while (cycle < expiry - 2000) wait_cycles(expiry - 2000 - cycle < 10000 ? expiry - 2000 - cycle : 10000);
      read_counter(TIMEOUTS, value);
      if (value != 0) fail($sformatf("largest_timeout_charged: %0d timeouts before the dead probe expired", value));
@@ -185,7 +312,7 @@
      read_counter(TIMEOUTS, value);
      if (value != 1)
        fail($sformatf("largest_timeout_charged: %0d timeouts %0d cycles after the dead probe expired, expected 1", value,
-@@ -2542,6 +2678,230 @@
+@@ -2542,6 +2780,230 @@
      return_percent = 100;
    endtask
  
@@ -416,7 +543,7 @@
    // ===================================================================================================
    // RUN
    // ===================================================================================================
-@@ -2584,6 +2944,7 @@
+@@ -2584,6 +3046,7 @@
        "both_resets": test_both_resets();
        "backpressure": test_backpressure();
        "random": test_random();
