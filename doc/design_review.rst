@@ -25,7 +25,7 @@ section *B3* and the specification's *Slot-bank order* before B3's RTL was writt
 intended RTL built in a scratch copy of B2's and run on B2's testbench and on the plane-failure
 case, and B2's netlist traced from the pointer's inputs. The section was then rewritten with the
 fixes below, which came from that reading, and the rewritten section was not read again as a
-whole. RT-1 to RT-5 come from a
+whole. B3-8 and B3-9 come from the model of B3's bank order (``model/bank_order.m``). RT-1 to RT-5 come from a
 reading of the plan's section on the rectangular derivative before its first
 layout, against the requirements and the derivative's own targets. FG-1 to
 FG-5 come from a reading of the plan's section on the faster grade C0 against
@@ -586,7 +586,8 @@ fail with its own error.
        model has no passed-over count and only two free banks.
      - The model ``bank_order`` counts the takes that pass over a bank with
        free slots, with three and four banks free and the step.
-     - ``make model``; ``bank_rotation`` in every bench run (largest gap 9)
+     - ``make model`` (at most 10 descriptors); ``bank_rotation`` in every
+       bench run (largest gap 9)
    * - B3-5
      - medium
      - In B2's netlist each ``next_bank`` D pin is driven by an AO32 that
@@ -610,6 +611,30 @@ fail with its own error.
      - The plan called B3 the fifth grade.
      - It is the seventh.
      - Review of the text
+   * - B3-8
+     - low
+     - In every grade, an urgent scanner read of bank 0 at each turn of the
+       pointer, with the generator stalling in between (banks 2 and 3
+       taken, bank 0 read by the urgent scanner, bank 1 taken, 13 stalled
+       cycles, and again), passes bank 0 over without limit: 17 takes at
+       cycle 64 in the model, and the scanner can come back every 19
+       cycles. *Probe generation*'s 16 descriptors did not allow for it.
+     - The specification counts from the bank's last take or the last
+       urgent read of it, and states that across such reads there is no
+       bound. No bench run came near (largest gap 9).
+     - ``make model`` (``bank_order``: at most 10 with B3's pointer);
+       ``bank_rotation`` in every bench run
+   * - B3-9
+     - low
+     - With ``descriptor_ready`` high and stalls of the generator timed to
+       the pointer's phase, the model kept class path[1:0] = 1 on bank 0
+       for 136 groups, more than the LFSR's period of 127.
+     - The specification gives the bounds at a fixed pacing gap (7 groups
+       for a class, 5 laps for an entropy index) and says that timed stalls
+       can hold a class longer. Traffic would have to follow the pointer's
+       phase to do so.
+     - ``make model`` (``bank_order``); ``make model-mutants`` (``path_tied``
+       and ``single_skip`` fail with "class keeps its bank too long")
 
 In the RTL a record write comes two cycles after its read, not three as in
 the case of DR-4. Same-bank events issued 1, 2 and 3 cycles apart still cover

@@ -397,7 +397,10 @@ back when it rises.
   order of slot numbers is otherwise
   free. In B3 the turn after every fourth descriptor also moves on by the two
   low bits of the bank-order LFSR (section *Slot-bank order*). A bank with free
-  slots is never passed over for more than 16 descriptors in a row.
+  slots is never passed over for more than 16 descriptors in a row, counted from
+  its last take or the last urgent scanner read of it. An urgent read can meet
+  the pointer at the same bank on every turn, so across such reads there is no
+  bound.
 - The generation is the slot's previous generation plus one, with 63 followed
   by 1. The first use of a slot after a core reset has generation 1.
 - The slot is outstanding from the edge that takes the descriptor until a good
@@ -591,7 +594,10 @@ paths spread over the four banks, and R-18's state is not reached from the
 network, which cannot see the slot. With a bank full there is no step, so the
 three-bank rotation of B2 keeps one take a cycle. The offer, the holds and the
 order of the table above are those of B2, so B3 keeps B2's rates and wait
-bounds.
+bounds. At a fixed pacing gap the bank of one path[1:0] class changes within
+7 groups, and that of one entropy index within 5 laps of the walk. Stalls of
+``descriptor_ready`` timed to the pointer can hold a class on one bank for
+longer.
 
 The outcomes below were measured at 943 ps with PACING.gap 0 and every live
 probe returning, from the failure on, for two timeouts or four (record *B3

@@ -10,7 +10,7 @@ MODEL_DIR ?= build/model
 # the liveness property of each model instead.
 RUMUR_FLAGS = --deadlock-detection stuck --threads $(MODEL_THREADS)
 
-MODEL_RUNS := slot_protocol filter_pipeline filter_pipeline_bank1 slot_banks
+MODEL_RUNS := slot_protocol filter_pipeline filter_pipeline_bank1 slot_banks bank_order
 
 .PHONY: model model-mutants model-tools
 .PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.verifier
@@ -51,7 +51,8 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.verifier
 # counterexample trace. One thread keeps the search breadth first, so the trace is the
 # shortest and the error found first is always the same.
 MODEL_MUTANTS := short_window long_window pending_freed send_at_write \
-  read_wins forward_by_address variation_from_image window_idle_only generator_first
+  read_wins forward_by_address variation_from_image window_idle_only generator_first \
+  path_tied skip_every_take single_skip
 MODEL_MUTANT_DIR = $(MODEL_DIR)/mutants
 
 short_window_SOURCE = slot_protocol
@@ -92,6 +93,18 @@ window_idle_only_ERROR = record window read waits too long
 generator_first_SOURCE = slot_banks
 generator_first_SED = -e 's/^                     & !lane_hold\[bank\];$$/                     \& true;/'
 generator_first_ERROR = lane read waits too long
+
+path_tied_SOURCE = bank_order
+path_tied_SED = -e 's/^  next_bank := (chosen + 1 + bank_step) % BANK_COUNT;$$/  next_bank := (chosen + 1) % BANK_COUNT;/'
+path_tied_ERROR = class keeps its bank too long
+
+skip_every_take_SOURCE = bank_order
+skip_every_take_SED = -e 's/^  if position = GROUP_LAST then$$/  if true then/'
+skip_every_take_ERROR = bank with a free slot passed over too long
+
+single_skip_SOURCE = bank_order
+single_skip_SED = -e 's/^    step := lfsr % 4;$$/    step := lfsr % 2;/'
+single_skip_ERROR = class keeps its bank too long
 
 define model_mutant
 $(MODEL_MUTANT_DIR)/$(1).m: model/$$($(1)_SOURCE).m
