@@ -28,7 +28,7 @@ SUM_b1 = $(PROJECT_DIR)/flow/b1_eco.tcl $(PROJECT_DIR)/flow/b1_loss_terms.tcl $(
 	$(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/final_report.tcl $(TOOLS_DIR)/b1.mk $(TOOLS_DIR)/b1_routing.tcl
 SUM_b1_start = $(B1_START)/6_final.odb $(B1_START)/6_final.def
 
-$(FLOW_STAMPS)/b1_start.sum: $(B1_START)/6_final.odb FORCE
+$(FLOW_STAMPS)/b1_start.sum: $(SUM_b1_start) FORCE
 	+@mkdir -p $(@D)
 	+@cd $(PROJECT_DIR) && sha256sum $(patsubst $(PROJECT_DIR)/%,%,$(SUM_b1_start)) > $@.new
 	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

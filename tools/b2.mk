@@ -28,7 +28,7 @@ SUM_b2 = $(PROJECT_DIR)/flow/b2_eco.tcl $(PROJECT_DIR)/flow/b2_paths.tcl $(PROJE
 	$(TOOLS_DIR)/b2.mk
 SUM_b2_start = $(B2_START)/6_final.odb $(B2_START)/6_final.def $(B2_START)/6_final.v
 
-$(FLOW_STAMPS)/b2_start.sum: $(B2_START)/6_final.odb FORCE
+$(FLOW_STAMPS)/b2_start.sum: $(SUM_b2_start) FORCE
 	+@mkdir -p $(@D)
 	+@cd $(PROJECT_DIR) && sha256sum $(patsubst $(PROJECT_DIR)/%,%,$(SUM_b2_start)) > $@.new
 	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

@@ -28,7 +28,7 @@ SUM_b3 = $(PROJECT_DIR)/flow/b3_eco.tcl $(PROJECT_DIR)/flow/b3_paths.tcl $(PROJE
 	$(TOOLS_DIR)/b3.mk
 SUM_b3_start = $(B3_START)/6_final.odb $(B3_START)/6_final.def $(B3_START)/6_final.v
 
-$(FLOW_STAMPS)/b3_start.sum: $(B3_START)/6_final.odb FORCE
+$(FLOW_STAMPS)/b3_start.sum: $(SUM_b3_start) FORCE
 	+@mkdir -p $(@D)
 	+@cd $(PROJECT_DIR) && sha256sum $(patsubst $(PROJECT_DIR)/%,%,$(SUM_b3_start)) > $@.new
 	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
