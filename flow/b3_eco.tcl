@@ -340,8 +340,11 @@ close $file
 # functional output, as it was. Each new register already in a chain counts as 10 um more, which
 # spreads them over the chains that pass by. The clock comes from the leaf net of that register,
 # so that the new scan link sees no skew, unless the nearest core-clock register is more than
-# 20 um closer.
+# 20 um closer. A leaf takes two new registers at most: six on one leaf took its clock pins over
+# the kit's 60 ps of slew at TT in the first sign-off, so a third goes to the nearest register
+# on another leaf.
 set chain_load [dict create]
+set leaf_load [dict create]
 foreach flop [concat $count $lfsr $settle] {
     lassign [$flop getLocation] x y
     set best ""
@@ -354,7 +357,8 @@ foreach flop [concat $count $lfsr $settle] {
         if {$chain == 0} continue
         lassign [$inst getLocation] ix iy
         set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
+        set leaf_full [expr {[dict exists $leaf_load [$clock getName]] && [dict get $leaf_load [$clock getName]] >= 2}]
+        if {!$leaf_full && ($nearest eq "" || $distance < $nearest_distance)} {
             set nearest $inst
             set nearest_distance $distance
         }
@@ -370,7 +374,10 @@ foreach flop [concat $count $lfsr $settle] {
     set scan_in [[$best findITerm SI] getNet]
     attach $flop SI $scan_in
     attach $flop SE [[$best findITerm SE] getNet]
-    if {$best_distance - $nearest_distance > 20 * $dbu} { set best_leaf $nearest } else { set best_leaf $best }
+    set best_clock [[[$best findITerm CLK] getNet] getName]
+    set best_full [expr {[dict exists $leaf_load $best_clock] && [dict get $leaf_load $best_clock] >= 2}]
+    if {$best_full || $best_distance - $nearest_distance > 20 * $dbu} { set best_leaf $nearest } else { set best_leaf $best }
+    dict incr leaf_load [[[$best_leaf findITerm CLK] getNet] getName]
     attach $flop CLK [[$best_leaf findITerm CLK] getNet]
     move_pin [$best findITerm SI] [[$flop findITerm QN] getNet]
     puts [format "  %-36s chain %2d, in front of %s (%.1f um), clock %s of %s (%.1f um)" [plain [$flop getName]] \
@@ -379,6 +386,7 @@ foreach flop [concat $count $lfsr $settle] {
         [expr {double($best_leaf eq $best ? $best_distance : $nearest_distance) / $dbu}]]
 }
 puts "new registers by chain: $chain_load"
+puts "new registers by clock leaf: $leaf_load"
 
 foreach cell $::added {
     if {[$block findNet [$cell getName]] ne "NULL"} { error "net and cell share the name [$cell getName]" }
