@@ -115,15 +115,19 @@ stand. The placer moved 26 cells more than one row from their aim, at most 13.2 
 beside ``next_bank``.
 
 Each new register goes in front of a register of a core-clock chain that passes near it and
-takes that register's clock leaf, so the new scan link sees no skew. A chain that already took a
-new register counts 10 um further. The first run put each new register into a different chain,
+takes that register's clock leaf, so the new scan link sees no skew, with two new registers on a
+leaf at most. A chain that already took a new register counts 10 um further. The first run put each new register into a different chain,
 as B2's ECO does, and four of the settle count's went in front of registers 71 to 119 um away:
 the scan input of ``settle_count[1]`` then hung on ``_0847_``, a crossbar queue output, whose
-slack fell from +93.3 to +13.3 ps. Now chains 7, 10, 12, 13 and 14 take two new registers and 8,
+slack fell from +93.3 to +13.3 ps. The next layout hung six new registers on
+``clknet_leaf_134`` and four on ``clknet_leaf_69``, and B3's first release run failed the clocks
+check on it: clock-pin slew at TT of 60.8 ps at ``bank_lfsr[2]``, against the kit's 60 ps, on six
+pins. With two a leaf the 13 registers hang on seven leaves (68, 69, 70, 78, 79, 133 and 134), and
+the scan links whose ends sit on different leaves keep at least +9.9 ps of hold at FF. Now chains 7, 10, 12, 13 and 14 take two new registers and 8,
 11 and 15 one, every link is 0.8 to 19.2 um long, and the chains hold 852 to 855 flops
 (``views/b3/pte_scan_chains.txt``, which also gives each chain's inversion).
 
-Routing is incremental: 85 nets were routed or extended, 15 of them anew after losing a pin, and
+Routing is incremental: 88 nets were routed or extended, 15 of them anew after losing a pin, and
 every other net was kept from the router, with no router violation. ``flow/layer_changes.py``
 finds B2's and B3's GDS different on M1 to M7 and the vias between them (at most 5.1 um2 on a
 layer), and equal on V7, M8, V8 and M9, which the frozen check holds.
@@ -159,29 +163,30 @@ hold uncertainty:
      - Hold, B3
    * - ``free_list._01821_`` (``next_bank[0]`` input)
      - +176.4
-     - +79.3
+     - +79.8
      - +58.2
      - +70.8
    * - ``free_list._01822_`` (``next_bank[1]`` input)
      - +168.3
-     - +72.1
+     - +73.0
      - +67.4
      - +86.5
    * - ``_5203_`` (``allocate_take``, complement)
      - +62.1
      - +59.9
      - +85.7
-     - +87.3
+     - +85.2
    * - ``_2778_`` (scan input of a new register)
      - +35.6
-     - +27.8
+     - +29.2
      - +20.4
-     - +21.2
+     - +21.5
    * - ``_1584_`` (scan input of a new register)
      - +18.5
-     - +24.3
+     - +22.9
      - +27.4
-     - +25.8
+     - +26.9
 
 The pointer's inputs lose about 97 ps to the take's path through the tap, the step's enable and
-the add, and keep more than 70 ps. The lowest hold on a new net is +17.3 ps.
+the add, and keep more than 70 ps. The lowest hold on a new net is +9.9 ps (``settle_count[1]``'s scan link
+to ``hold_count[2]`` on another leaf).
