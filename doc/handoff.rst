@@ -344,19 +344,19 @@ The chip provides what *Path telemetry engine: integration notes* asks for. In s
 Open items
 ==========
 
-A0, B0, B1, pte-rect and C0 pass their release runs of release 1.5 and the project's own checks
-(``runs/release-1.5.rst``, one ``make signoff SIGNOFF_FLAGS=--release`` of commit 24a8ddc), with
-the netlist and SPEF sums of release 1.4. B2 passed every check of that run but ``record``, which
-found no row for B2 in the sign-off's record at that commit; its views in ``views/b2`` are the
-ones that run built (``rebuilt`` passed on all seven), and its own checks passed. B2 is therefore
-not signed off by release 1.5, although no check of its design or layout failed. What the views
-leave as estimates is said above.
-Design review R-16 is fixed in B2 and stays an erratum of A0, B0, B1, pte-rect and C0: when
-the outstanding probes of dead paths that share path[2:0] fill two of the four slot banks, their
-receive lanes can wait behind the probe generator and drop returns of live paths, which are then
-charged as losses, so the health unit can clear a live path. A chip that can meet that state
-takes B2. Design review R-18 is open in every grade, B2 included: with one slot bank full and
-more than about three quarters of the probes coming back, lanes can still drop returns.
+A0, B0, B1, B2, pte-rect and C0 pass their release runs of release 1.6 and the project's own
+checks (``runs/release-1.6.rst``, one ``make signoff SIGNOFF_FLAGS=--release`` of commit
+1c0e578), with the netlist and SPEF sums of release 1.5; B2's record check, release 1.5's miss,
+passed. B3 passes its own release run (release-b3-1.6, commit d7ddeca) and its own checks, so
+all seven grades are signed off, in two runs rather than one. What the views leave as estimates is said above.
+Design review R-16 is fixed in B2 and B3 and stays an erratum of A0, B0, B1, pte-rect and C0:
+when the outstanding probes of dead paths fill two of the four slot banks, their receive lanes
+can wait behind the probe generator and drop returns of live paths, which are then charged as
+losses, so the health unit can clear a live path. Design review R-18 is fixed in B3 and stays an
+erratum of A0, B0, B1, B2, pte-rect and C0: their bank order follows the path's entropy index at
+full rate, so one dead plane of 16 fills one slot bank, and lanes can then drop returns of live
+paths. A chip whose fabric can lose a plane or spine takes B3. B3 still drops returns when a
+testbench holds the returns of one slot bank, which a network cannot do.
 The power rules of the specification (record banks enabled only for work that a user takes, and
 counter clock gates opened only when the counter changes) hold on every grade's netlists in the
 project's own runs. One surviving mutant, a reset corner of the core bridge, is argued not to

@@ -557,3 +557,124 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - 0
      - 50,778
      - commit 24a8ddc; see runs/release-1.5.rst
+   * - plane-failure-first
+     - the field case as first written (index[1:0] = 3 dead, a quarter, TIMEOUT 300 units, four
+       timeouts) on B2 and A0: no return dropped, about 196 dead probes a bank, 1,000 probes per
+       1,000 cycles; the bank order repeats every 16 takes at full rate (review finding B3-2)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL only
+     - working tree before commit 205ba41; runs/b3-eco.rst, section *The cause, measured first*
+   * - b3-review-scratch
+     - the reviewer's scratch copies of B3's first RTL on B2's bench and the plane failure: the
+       one-bank skip taken up by the write (index 6 at TIMEOUT 1,000: 19 live returns dropped,
+       B2 16), ``slot_races`` missed an issue cycle with bank 0 full
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL only
+     - findings B3-1 to B3-7 in doc/design_review.rst
+   * - b3-eco-first
+     - ``make b3`` with each new register in a different chain: routed, 0 router violations; four
+       settle-count registers hung on chains 71 to 119 um away, ``_0847_`` fell from +93.3 to
+       +13.3 ps; not kept
+     - +13.3 on ``_0847_`` (OpenROAD's extraction)
+     - not kept
+     - +7.4 (FF)
+     - 0
+     - not run
+     - 60 added
+     - working tree before commit 15c5092; runs/b3-eco.rst
+   * - b3-eco-reset
+     - the kept ECO's first layout: sign-off ``equiv`` failed on ``next_bank[0..1]`` (the step
+       added in reset), own equivalence gave no answer in 900 s; simulation of both netlists found
+       the same two inputs differing
+     - as signoff-b3-record
+     - 0
+     - +17.4 (FF, joined nets)
+     - 0
+     - not run
+     - 60 added
+     - commit 15c5092; fixed in 8f0bd47
+   * - signoff-b3-function, signoff-b3-gatesim
+     - sign-off's lock, design, bench, coverage and mutants, then gatesim and equiv, on B3: all
+       passed; mutants survived 3 (the settle count's decrement) and 24 (``record_owed``); bench
+       45 s in all
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 41,491 after synthesis
+     - commits 15c5092 (function) and 8f0bd47 (gatesim, equiv); the bench killed mutant 3 from
+       47609af
+   * - signoff-b3-record
+     - ``--record`` runs of pte-b3's slack and of its design, bench, size, placement, routing,
+       power, exceptions and constrained checks: 18 figures written to runs/signoff.csv
+     - +10.4
+     - 0
+     - +12.6 (FF)
+     - 0
+     - not run
+     - 50,838 (60 added)
+     - commit 47609af (layout of 8f0bd47); figures committed in 424a489
+   * - release-b3-1.6-first
+     - B3's first release run, in a fresh clone from a clean build of 7d70e08: ``clocks`` failed
+       on clock-pin slew at TT (60.8 ps at ``bank_lfsr[2]``, six pins over 60 ps, six new
+       registers on one leaf); every check that had finished passed; stopped before its end
+     - not kept
+     - 0
+     - not kept
+     - 0
+     - 0
+     - 50,838
+     - commit 7d70e08; fixed in 7a5c6fc (two new registers a leaf at most)
+   * - signoff-b3-clocks, signoff-b3-record2
+     - the fixed layout: ``clocks``, ``slack``, ``equiv`` and ``frozen`` passed; the ``--record``
+       runs written again, since hold moved from +12.6 to +9.8 ps on a new scan link
+     - +10.4
+     - 0
+     - +9.8 (FF)
+     - 0
+     - not run
+     - 50,838
+     - commit 7a5c6fc; figures committed in d7ddeca
+   * - plane-failure, plane-failure-b2, plane-failure-b3, bank-order-fault
+     - one dead plane of 16 at full rate, TIMEOUT 1,000 units, ten runs each: A0 10 fail (one
+       bank full, 0 dropped), B2 10 fail (one bank full, 9 to 56 dropped in 4 runs), B3 10 pass
+       (fullest bank 83 to 88, 0 dropped); B3's bench on B2's RTL fails ``same_bank`` with 45
+       live returns dropped
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL only
+     - commit fa97d56 (B3's RTL of 8f0bd47's layout); runs/b3-eco.rst
+   * - release-a0-1.6, release-b0-1.6, release-b1-1.6, release-b2-1.6, release-rect-1.6, release-c0-1.6
+     - ``make signoff SIGNOFF_FLAGS=--release`` of the six earlier grades from a clean build in a
+       fresh clone beside the lock: SIGNOFF PASS on each (30, 31, 31, 31, 30 and 30 passed),
+       every own check passed, netlists and SPEF equal to release 1.5's
+     - +33.9, +10.4, +10.4, +10.4, +35.6, +24.1
+     - 0
+     - +8.6, +12.6, +12.6, +12.6, +11.1, +12.2 (FF)
+     - 0
+     - 0
+     - 50,726, 50,728, 50,728, 50,778, 52,358, 51,592
+     - commit 1c0e578; see runs/release-1.6.rst
+   * - release-b3-1.6
+     - B3's release run from a clean build in a fresh clone beside the lock, after the six-grade
+       run: SIGNOFF PASS pte-b3, 31 passed; own checks passed (equivalence, scan shift, four-state,
+       targets); netlist and DEF equal to the development build's
+     - +10.4
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 50,838 (60 added)
+     - commit d7ddeca; see runs/release-1.6.rst
