@@ -16,9 +16,12 @@ VIEW_TARGET_b1 = views-b1
 VIEW_RESULTS_b2 = $(or $(VIEWS_RESULTS),$(PROJECT_DIR)/build/b2/final)
 VIEW_PERIOD_b2 = 943
 VIEW_TARGET_b2 = views-b2
-VIEW_RESULTS_b3 = $(or $(VIEWS_RESULTS),$(PROJECT_DIR)/build/b3/final)
+VIEW_RESULTS_b3 = $(or $(VIEWS_RESULTS),$(PROJECT_DIR)/build/b3/results/asap7/pte/base)
 VIEW_PERIOD_b3 = 943
 VIEW_TARGET_b3 = views-b3
+# B3's views time the scan enable: its timing models give the enable's arcs, and its shift-mode
+# constraints leave the enable free with its port budget.
+VIEW_SCAN_TIMED_b3 = VIEW_SCAN_TIMED=1
 VIEW_RESULTS_rect = $(or $(VIEWS_RESULTS),$(PROJECT_DIR)/build/rect/results/asap7/pte/base)
 VIEW_PERIOD_rect = 943
 VIEW_TARGET_rect = views-rect
@@ -85,7 +88,7 @@ $(VIEWS)/%/work/pte_timing.sdc: $(PROJECT_DIR)/constraints/func.sdc
 $(addprefix $(VIEWS)/%/,$(VIEW_CORNERS:%=pte_%.lib) $(VIEW_CORNERS:%=pte_%.spef)): $(VIEWS)/%/work/pte_timing.sdc $(VIEW_SCRIPTS)
 	for corner in $(VIEW_CORNERS); do \
 		rm -f $(@D)/work/pte_$$corner.lib $(@D)/pte_$$corner.spef; \
-		$(VIEW_SESSION) RUN_LOG_NAME_STEM=views_$*_$$corner VIEW=timing VIEW_CORNER=$$corner \
+		$(VIEW_SESSION) $(VIEW_SCAN_TIMED_$*) RUN_LOG_NAME_STEM=views_$*_$$corner VIEW=timing VIEW_CORNER=$$corner \
 			VIEW_SDC=$(@D)/work/pte_timing.sdc VIEW_SPEF=$(@D)/pte_$$corner.spef \
 			VIEW_OUTPUT=$(@D)/work/pte_$$corner.lib || exit 1; \
 		$(VIEW_FINISH) text lib $(@D)/work/pte_$$corner.lib $(@D)/pte_$$corner.lib \
@@ -98,7 +101,8 @@ $(addprefix $(VIEWS)/%/,$(VIEW_CORNERS:%=pte_%.lib) $(VIEW_CORNERS:%=pte_%.spef)
 $(addprefix $(VIEWS)/%/,$(VIEW_MODES:%=pte_%.sdc)): $(VIEWS)/%/pte_ss.spef $(VIEW_MODES:%=$(PROJECT_DIR)/constraints/%.sdc) $(VIEW_SCRIPTS)
 	for mode in $(VIEW_MODES); do \
 		rm -f $(@D)/work/pte_$$mode.sdc; \
-		$(VIEW_SESSION) RUN_LOG_NAME_STEM=views_$*_$$mode VIEW=sdc VIEW_CORNER=ss \
+		$(VIEW_SESSION) $$(test $$mode = shift && echo "$(VIEW_SCAN_TIMED_$*)") RUN_LOG_NAME_STEM=views_$*_$$mode \
+			VIEW=sdc VIEW_CORNER=ss \
 			VIEW_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc VIEW_SPEF=$(@D)/pte_ss.spef \
 			VIEW_OUTPUT=$(@D)/work/pte_$$mode.sdc || exit 1; \
 		$(VIEW_FINISH) text sdc $(@D)/work/pte_$$mode.sdc $(@D)/pte_$$mode.sdc \
