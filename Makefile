@@ -78,11 +78,14 @@ own-checks-b2: $(B2_SOURCE_DIR)/patched
 	if [ -n "$$failed" ]; then echo "own checks of B2 failed:$$failed"; exit 1; fi
 
 # THE OWN CHECKS ON B3
-# As B2's, against B3's patched RTL.
-OWN_CHECKS_B3 = equivalence scan-shift four-state targets
-B3_CHECKS = STAGE=6_final CHECKS_RESULTS=$(B3_DIR) CHECKS_OUT=$(CURDIR)/build/checks/b3 TARGET_STAGES=6_final \
+# As C0's: the final netlist against B3's patched RTL with the stages of its own synthesis as
+# hints, its scan chains, its targets on its floorplan and final layout, the four-state run on the
+# patched RTL, and its abstract against A0's.
+OWN_CHECKS_B3 = equivalence scan-shift four-state targets lef-match
+B3_CHECKS = STAGE=6_final CHECKS_RESULTS=$(B3_RESULTS) CHECKS_OUT=$(CURDIR)/build/checks/b3 \
 	EQUIVALENCE_WORK=$(CURDIR)/build/equivalence/b3 EQUIVALENCE_DESIGN=designs/b3.json \
-	EQUIVALENCE_STAGES=$(B3_SYNTH)/1_2_stages FOUR_STATE_RTL="$(shell python3 tools/rtl_files.py designs/b3.json)"
+	EQUIVALENCE_STAGES=$(B3_RESULTS)/1_2_stages FOUR_STATE_RTL="$(shell python3 tools/rtl_files.py designs/b3.json)" \
+	LEF_MATCH_GRADE=b3
 
 own-checks-b3: $(B3_SOURCE_DIR)/patched
 	@failed=""; \
@@ -117,18 +120,19 @@ own-checks-c0: $(B1_SOURCE_DIR)/patched
 	for check in $(OWN_CHECKS_C0); do $(MAKE) --no-print-directory $$check $(C0_CHECKS) || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks of C0 failed:$$failed"; exit 1; fi
 
-# C0 ABSTRACT AGAINST A0'S
-# C0 takes A0's place on the chip with the same top level, so its abstract must match A0's in size,
-# outline, signal pins and supply shapes. lef-match-fault moves one pin by 2 um and must see the
-# check name it.
-LEF_MATCH_OUT = build/checks/c0
+# C0 AND B3 ABSTRACTS AGAINST A0'S
+# C0 and B3 take A0's place on the chip with the same top level, so each abstract must match A0's
+# in size, outline, signal pins and supply shapes (LEF_MATCH_GRADE names the grade, C0 by
+# default). lef-match-fault moves one pin by 2 um and must see the check name it.
+LEF_MATCH_GRADE ?= c0
+LEF_MATCH_OUT = build/checks/$(LEF_MATCH_GRADE)
 
 .PHONY: lef-match lef-match-fault
-lef-match: $(VIEWS)/c0/pte.lef
+lef-match: $(VIEWS)/$(LEF_MATCH_GRADE)/pte.lef
 	mkdir -p $(LEF_MATCH_OUT)
 	set -o pipefail; python3 checks/lef_match.py views/a0/pte.lef $< | tee $(LEF_MATCH_OUT)/lef_match.log
 
-lef-match-fault: $(VIEWS)/c0/pte.lef
+lef-match-fault: $(VIEWS)/$(LEF_MATCH_GRADE)/pte.lef
 	mkdir -p $(LEF_MATCH_OUT)/fault
 	python3 tests/move_lef_pin.py $< $(LEF_MATCH_OUT)/fault/pte.lef 'descriptor_data[17]' 0 2.0
 	! python3 checks/lef_match.py views/a0/pte.lef $(LEF_MATCH_OUT)/fault/pte.lef > $(LEF_MATCH_OUT)/fault/lef_match.log

@@ -20,8 +20,12 @@ set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_skew}] -from [get_c
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_skew}] -from [get_clocks axi_clk] -to [get_clocks clk]
 
 # MODE
-# Shift mode holds the scan enable high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_enable]
+# B3 times the scan enable here (SCAN_ENABLE_FREE, from its sign-off settings and views): it is a
+# core-clock input with its 50% port budget below, to the scan flops and the clock gates' test
+# enables, at both corners. The other grades hold it high, which also opens every clock gate.
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+    set_case_analysis 1 [get_ports scan_enable]
+}
 
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

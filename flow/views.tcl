@@ -51,8 +51,14 @@ read_spef $spef
 
 # CONSTRAINTS
 # With the tree built, port delays count from the mean clock arrival at the registers. The flow's
-# free scan enable is dropped, so functional mode holds it at 0.
-unset -nocomplain ::env(SCAN_ENABLE_FREE)
+# free scan enable is dropped, so functional mode holds it at 0 and shift mode at 1, unless the
+# grade's views time the enable (VIEW_SCAN_TIMED): its timing model then has the enable's arcs,
+# and its shift constraints time the enable against its port budget.
+if {[info exists ::env(VIEW_SCAN_TIMED)]} {
+    set ::env(SCAN_ENABLE_FREE) 1
+} else {
+    unset -nocomplain ::env(SCAN_ENABLE_FREE)
+}
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]

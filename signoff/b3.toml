@@ -2,10 +2,11 @@ include = ["signoff/pte-b3.limits.toml", "signoff/l_bumps.toml"]
 design = "designs/b3.json"
 
 [vars]
-b3_dir = "build/b3/final"      # where make b3 leaves the layout
+b3_dir = "build/b3/results/asap7/pte/base"     # where make b3 leaves the layout
 
 # MODES
-# B2's constraints at B2's period, with A0's absolute setup uncertainty.
+# The constraints at B3's period, with A0's absolute setup uncertainty. Shift mode leaves the scan
+# enable free and times it against its 50% port budget.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -14,6 +15,7 @@ vars = { CLK_PERIOD = "943" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { SCAN_ENABLE_FREE = "1" }
 
 # CLOCKS
 [[timing.clock]]
@@ -28,19 +30,8 @@ modes = ["func"]
 period_ns = 1.886              # half the core clock
 uncertainty_ns = [0.008, 0.0588]
 
-# ECO START
-# A functional change of B2: new cells in free sites beside the logic that they join, and no B2
-# cell moved or removed. The netlist and its logic change with the function, the base layers
-# with the new cells and the fill that gives way to them, and the clock tree with its nine new
-# sinks, so none of these is kept. The layers listed are those that the ECO's routing leaves
-# exactly as B2 has them.
-[frozen]
-start = "build/b2/final/6_final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
-
 [files]
-synth = "build/b3/synth/1_2_yosys.v"
+synth = "$b3_dir/1_2_yosys.v"
 def = "$b3_dir/6_final.def"
 gds = "$b3_dir/6_final.gds"
 
