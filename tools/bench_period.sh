@@ -1,7 +1,8 @@
 #!/bin/bash
 # Usage: bench_period.sh OUT_DIR
 # Settings come from the environment: BENCH_DESIGN, PERIOD_NS, STARTS, and optionally BENCH_RTL_DIR,
-# BENCH_TB_DIR, BENCH_RUNS, BENCH_SEEDS and BENCH_JOBS.
+# BENCH_TB_DIR, BENCH_RUNS, BENCH_SEEDS, BENCH_JOBS and BENCH_PARAMETERS (NAME=VALUE settings of the bench's
+# top-level parameters, for a copy of the bench that has them).
 set -u
 out=$1
 project=$(cd "$(dirname "$0")/.." && pwd)
@@ -37,9 +38,13 @@ done
 # draw registers, memories and the bench's own variables at random, as gate simulation does. Those
 # builds leave out the RTL's assertions, because they fire at the first edge on a random state,
 # before the reset synchronizers have acted.
+parameters=()
+for setting in ${BENCH_PARAMETERS:-}; do
+    parameters+=("-G$setting")
+done
 build() {
     poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --x-initial unique --x-assign unique --top-module pte_tb --Mdir "$out/$1" -o bench "${@:2}" \
+        --x-initial unique --x-assign unique --top-module pte_tb --Mdir "$out/$1" -o bench "${@:2}" "${parameters[@]}" \
         rtl/models/*.sv "$kit_cells" $(cat "$out/files.txt") > "$out/$1.log" 2>&1 \
         || { tail -n 20 "$out/$1.log"; echo "BENCH PERIOD FAIL: build $1"; exit 1; }
 }
@@ -95,7 +100,7 @@ tr '\n' '\0' < "$out/jobs.txt" | xargs -0 -P "${BENCH_JOBS:-4}" -I{} bash -c 'ru
 
 # SUMMARY
 cat "$out"/start*/*.result | sort -k3,3n -k4,4 > "$out/summary.txt"
-echo "bench of $BENCH_DESIGN${BENCH_RTL_DIR:+ on $BENCH_RTL_DIR}${BENCH_TB_DIR:+ with $BENCH_TB_DIR} at $PERIOD_NS ns, starts $STARTS${BENCH_SEEDS:+, seeds $BENCH_SEEDS}"
+echo "bench of $BENCH_DESIGN${BENCH_RTL_DIR:+ on $BENCH_RTL_DIR}${BENCH_TB_DIR:+ with $BENCH_TB_DIR}${BENCH_PARAMETERS:+ ($BENCH_PARAMETERS)} at $PERIOD_NS ns, starts $STARTS${BENCH_SEEDS:+, seeds $BENCH_SEEDS}"
 cat "$out/summary.txt"
 runs=$(wc -l < "$out/summary.txt")
 failed=$(grep -c '^FAIL' "$out/summary.txt")
