@@ -59,17 +59,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=burst",
-      "+test=ready_dips",
+      "+test=burst +then=ready_dips",
       "+test=slot_races",
       "+test=health",
       "+test=same_bank",
-      "+test=axi_phase",
-      "+test=core_reset",
+      "+test=core_reset +then=axi_phase",
       "+test=axi_reset",
       "+test=both_resets +seed=3",
       "+test=backpressure",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=health_rate",
+      "+test=filter_shift_race"
     ]
   },
   "spec": "doc/interface.rst",

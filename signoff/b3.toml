@@ -51,17 +51,17 @@ top = "pte_rules_tb"
 files = ["build/b3/source/tb/pte_model.sv", "build/b3/source/tb/pte_tb.sv", "tests/pte_rules_tb.sv"]
 plusargs = [
     "+test=workload",
-    "+test=burst",
-    "+test=ready_dips",
+    "+test=burst +then=ready_dips",
     "+test=slot_races",
     "+test=health",
     "+test=same_bank",
-    "+test=axi_phase",
-    "+test=core_reset",
+    "+test=core_reset +then=axi_phase",
     "+test=axi_reset",
     "+test=both_resets +seed=3",
     "+test=backpressure",
     "+test=random +seed=1",
+    "+test=health_rate",
+    "+test=filter_shift_race",
 ]
 
 # HAND-OFF VIEWS

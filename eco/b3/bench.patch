@@ -1,6 +1,22 @@
 --- a/tb/pte_tb.sv
 +++ b/tb/pte_tb.sv
-@@ -244,9 +244,10 @@
+@@ -128,6 +128,8 @@
+   longint   nic_start = 0;
+   pte_model model;
+   string    test_name;
++  string    then_name;                  // a second test in the same run
++  int       tests_to_run = 1;
+   int       seed;
+   bit       trace;
+   int       bench_errors;
+@@ -239,14 +241,16 @@
+   int  foreign_percent = 0;
+   int  corrupt_percent = 0;
+   bit  hold_all = 0;
+-  int  hold_rule = 0;               // 2 record banks 5 and 6, 3 record bank 5, 4 record bank 0
++  int  hold_rule = 0;               // 2 record banks 5 and 6, 3 record bank 5, 4 record bank 0, 5 race paths
++  bit  race_path [4096];
+   bit [3:0] held_slot_banks = '0;
    bit  dead_path [4096];
    int  path_probes [4096] = '{default: 0};
    bit  lanes_paused = 0;
@@ -12,7 +28,16 @@
    bit  bitmap_background = 0;
    int  bitmap_background_percent = 30;
    bit  record_probe_cycles = 0;
-@@ -367,6 +368,7 @@
+@@ -310,7 +314,7 @@
+ 
+     if (hold_all || held_slot_banks[descriptor[29:28]] ||
+         (hold_rule == 2 && (path[2:0] == 3'd5 || path[2:0] == 3'd6)) || (hold_rule == 3 && path[2:0] == 3'd5) ||
+-        (hold_rule == 4 && path[2:0] == 3'd0)) begin
++        (hold_rule == 4 && path[2:0] == 3'd0) || (hold_rule == 5 && race_path[path])) begin
+       item.due = cycle;
+       item.data = echo;
+       item.epoch = model.epoch;
+@@ -367,6 +371,7 @@
      case (ready_mode)
        0: descriptor_ready <= 1;
        1: descriptor_ready <= descriptor_ready ? !chance(ready_dip_percent) : 1'b1;
@@ -20,7 +45,7 @@
        default: descriptor_ready <= ready_forced;
      endcase
    end
-@@ -1063,6 +1065,8 @@
+@@ -1063,6 +1068,8 @@
          if (lane_queue[l][i].due < cycle + 2 + i * spacing) lane_queue[l][i].due = cycle + 2 + i * spacing;
    endfunction
  
@@ -29,7 +54,7 @@
    // Stops probing, delivers every planned return and waits until every probe has been charged
    task automatic quiesce(string label);
      bit [31:0] updated;
-@@ -1079,7 +1083,8 @@
+@@ -1079,7 +1086,8 @@
      while (queued_returns() != 0 && cycle - start < 100000) @(posedge clk);
      if (queued_returns() != 0) fail($sformatf("%s: returns still queued", label));
      wait_cycles(64);
@@ -39,7 +64,27 @@
      start = cycle;
      forever begin
        read_counter(RECORDS_UPDATED, updated);
-@@ -1405,6 +1410,126 @@
+@@ -1172,7 +1180,7 @@
+     axi_abort = 0;
+   endtask
+ 
+-  task automatic start_up(int timeout_units);
++  task automatic release_resets(int timeout_units);
+     rst_n = 0;
+     axi_rst_n = 0;
+     wait_cycles(12);
+@@ -1190,6 +1198,10 @@
+     update_quiet_bound();
+     expect_register(ID_ADDRESS, ID_VALUE, 32'hffffffff, "identity");
+     write_register(TIMEOUT, timeout_units);
++  endtask
++
++  task automatic start_up(int timeout_units);
++    release_resets(timeout_units);
+     wait_core_ready("start");
+   endtask
+ 
+@@ -1405,6 +1417,126 @@
      axi_skew = 0;
    endtask
  
@@ -166,7 +211,7 @@
    // SLOT RACES
    function automatic void release_held_banks(bit [3:0] banks, int spacing);
      longint due;
-@@ -1458,6 +1583,105 @@
+@@ -1458,6 +1590,105 @@
      release_held_banks(~full_banks, 2);
    endtask
  
@@ -272,7 +317,7 @@
    task automatic test_slot_races();
      longint start;
      int seen_full;
-@@ -1557,9 +1781,19 @@
+@@ -1557,9 +1788,19 @@
        fail($sformatf("full_bank_skipped: %0d probes in %0d cycles with slot bank 0 full, expected one every cycle",
                       descriptors_in_window, cycle - start));
  
@@ -292,7 +337,7 @@
      write_register(CONTROL, 0);
      begin
        bit [31:0] dropped;
-@@ -1908,6 +2142,9 @@
+@@ -1908,6 +2149,9 @@
      end
  
      lane_wait_bound();
@@ -302,7 +347,7 @@
    endtask
  
    // One lane floods record bank 0 at one return a cycle, twice what a run on one bank takes, while the
-@@ -2481,7 +2718,8 @@
+@@ -2481,7 +2725,8 @@
      while (cycle < expiry - 2000) wait_cycles(expiry - 2000 - cycle < 10000 ? expiry - 2000 - cycle : 10000);
      read_counter(TIMEOUTS, value);
      if (value != 0) fail($sformatf("largest_timeout_charged: %0d timeouts before the dead probe expired", value));
@@ -312,7 +357,7 @@
      read_counter(TIMEOUTS, value);
      if (value != 1)
        fail($sformatf("largest_timeout_charged: %0d timeouts %0d cycles after the dead probe expired, expected 1", value,
-@@ -2542,6 +2780,230 @@
+@@ -2542,6 +2787,637 @@
      return_percent = 100;
    endtask
  
@@ -320,7 +365,8 @@
 +  // By default one plane of sixteen fails: every path whose entropy index is PLANE_DEAD stops returning and every
 +  // other probe comes back. At full rate and a TIMEOUT of 1,000 units, 265 dead probes are sent within a timeout
 +  // and up to about 460 are outstanding until the scanner charges them, more than one slot bank holds and under
-+  // half the pool.
++  // half the pool. The live probes come back 40 to 90 cycles after they were taken, each on its path's own lane,
++  // unless +plane_delay_min, +plane_delay_max and +plane_lane_random=1 ask otherwise.
 +  localparam int       PLANE_DEAD = 3;
 +  localparam bit [7:0] PLANE_DESTINATION = 8'h12;
 +  localparam int       PLANE_WARMUP = 256;
@@ -339,6 +385,9 @@
 +  int           plane_bits = 4;
 +  int           plane_gap = 0;
 +  int           plane_loss = 0;                   // percent of live probes that get no return
++  int           plane_delay_min = 40;             // round trip of a live probe, cycles
++  int           plane_delay_max = 90;
++  int           plane_lane_random = 0;            // 1 for a random lane a return, else the path's own lane
 +  string        plane_dead = "index";
 +  bit           plane_watch = 0;
 +  longint       plane_young_cycles = 1;
@@ -439,12 +488,16 @@
 +    void'($value$plusargs("plane_gap=%d", plane_gap));
 +    void'($value$plusargs("plane_loss=%d", plane_loss));
 +    void'($value$plusargs("plane_dead=%s", plane_dead));
++    void'($value$plusargs("plane_delay_min=%d", plane_delay_min));
++    void'($value$plusargs("plane_delay_max=%d", plane_delay_max));
++    void'($value$plusargs("plane_lane_random=%d", plane_lane_random));
 +    if (!(plane_dead inside {"index", "bank", "destination", "random"}) || plane_bits < 1 || plane_bits > 4)
 +      fail($sformatf("plane_failure: no dead set %s with %0d bits", plane_dead, plane_bits));
 +
 +    write_register(TIMEOUT, plane_timeout);
-+    delay_min = 40;
-+    delay_max = 90;
++    delay_min = plane_delay_min;
++    delay_max = plane_delay_max;
++    lane_random = plane_lane_random != 0;
 +    hold_rule = 0;
 +    held_slot_banks = '0;
 +    return_percent = 100 - plane_loss;
@@ -530,6 +583,7 @@
 +    held_slot_banks = '0;
 +    held.delete();
 +    return_percent = 100;
++    lane_random = 0;
 +    for (int p = 0; p < 4096; p++) dead_path[p] = 0;
 +  endtask
 +
@@ -540,14 +594,439 @@
 +    plane_failure_step();
 +  endtask
 +
++  // HEALTH RATE
++  // One return a cycle once every path's good streak has passed the restore threshold, so that every good
++  // return asks the health unit for a restore that changes nothing. By default every probe comes back on a
++  // random lane 1 to 400 cycles after it was taken. +rate_plane=N kills every path of entropy index N and brings
++  // every other probe back after one fixed round trip (+rate_round_trip, else 60 to 250 cycles drawn from the
++  // seed). +rate_cycles sets the cycles of traffic, of which the last ones from RATE_SETTLE on are judged. The
++  // filtered rate is judged only with every path up. With a dead plane the scanner charges the dead probes in
++  // batches, so a window of fixed length sees up to two fewer events per 1,000 cycles with nothing dropped.
++  localparam int RATE_TIMEOUT = 1000;                  // units
++  localparam int RATE_SETTLE = 4 * 4096 + 400;         // every path has had four good returns
++  localparam int RATE_WINDOW = 20000;
++  localparam int RATE_SETTLE_EVERY = 1000;             // cycles between two settles of the model
++
++  // Counter read whose count stands for the cycle halfway between request and response
++  task automatic read_counter_at(int index, output bit [31:0] value, output longint at);
++    longint asked;
++    asked = cycle;
++    read_counter(index, value);
++    at = (asked + cycle) / 2;
++  endtask
++
++  task automatic test_health_rate();
++    int        plane;
++    int        round_trip;
++    int        traffic;
++    longint    start;
++    longint    window_start;
++    longint    window_end;
++    longint    next_read;
++    longint    next_settle;
++    longint    filtered;
++    longint    rate;
++    longint    dead_sent;
++    int        dead_down;
++    int        live_down;
++    bit        window_open;
++    bit        early_read;
++    bit [31:0] early_dropped;
++    bit [31:0] updated_start;
++    bit [31:0] updated_end;
++    bit [31:0] dropped;
++    bit [31:0] value [COUNTERS];
++    bit [63:0] words [$];
++    string     traffic_text;
++
++    plane = -1;
++    round_trip = 0;
++    traffic = RATE_SETTLE + RATE_WINDOW;
++    void'($value$plusargs("rate_plane=%d", plane));
++    if (plane >= 0) round_trip = random_range(60, 250);
++    void'($value$plusargs("rate_round_trip=%d", round_trip));
++    void'($value$plusargs("rate_cycles=%d", traffic));
++    if (plane > 15 || traffic < RATE_SETTLE + 1000)
++      fail($sformatf("health_rate: no case for plane %0d and %0d cycles of traffic", plane, traffic));
++    watchdog_cycles = cycle + traffic + 150000;
++
++    // every entropy word is written during the quiet period, before probing starts
++    release_resets(RATE_TIMEOUT);
++    program_entropy_range(0, 256);
++    wait_core_ready("start");
++    for (int p = 0; p < 4096; p++) begin
++      dead_path[p] = plane >= 0 && p % 16 == plane;
++      path_probes[p] = 0;
++    end
++    lane_random = 1;
++    quantum = 1;
++    delay_min = round_trip > 0 ? round_trip : 1;
++    delay_max = round_trip > 0 ? round_trip : 400;
++    traffic_text = plane >= 0 ? $sformatf("entropy index %0d dead, round trip %0d cycles", plane, round_trip)
++                              : "every path up, round trips of 1 to 400 cycles";
++    bitmap_background = 1;
++    bitmap_background_percent = 30;
++    enable_probes(0);
++
++    start = cycle;
++    window_start = start + RATE_SETTLE;
++    window_end = start + traffic;
++    window_open = 0;
++    early_read = 0;
++    early_dropped = 0;
++    next_read = start + random_range(5000, 10000);
++    next_settle = start + RATE_SETTLE_EVERY;
++    updated_start = 0;
++    while (cycle < window_end) begin
++      @(posedge clk);
++      // Each path comes back once in a lap of 4,096 probes, so the events that a settle orders are
++      // thousands of cycles apart, and the model never has to try their orders across the lanes.
++      if (cycle >= next_settle) begin
++        model.settle_all();
++        next_settle = cycle + RATE_SETTLE_EVERY;
++      end
++      // No path has a streak of four before the walk's fourth lap, so no restore is asked before then
++      if (!early_read && cycle >= start + 3 * 4096) begin
++        read_counter(RETURNS_DROPPED, early_dropped);
++        early_read = 1;
++      end
++      if (!window_open && cycle >= window_start) begin
++        read_counter_at(RECORDS_UPDATED, updated_start, window_start);
++        window_open = 1;
++      end
++      if (cycle >= next_read) begin
++        read_counter(RETURNS_DROPPED, dropped);
++        note($sformatf("health_rate: +%0d cycles, %0d returns dropped", cycle - start, dropped));
++        next_read = cycle + random_range(5000, 10000);
++      end
++    end
++    read_counter_at(RECORDS_UPDATED, updated_end, window_end);
++    filtered = longint'(updated_end - updated_start);
++    rate = (filtered * 1000 + (window_end - window_start) / 2) / (window_end - window_start);
++
++    bitmap_background = 0;
++    quiesce("health_rate");
++    for (int k = 0; k < COUNTERS; k++) read_counter(k, value[k]);
++    dead_sent = 0;
++    for (int p = 0; p < 4096; p++) if (dead_path[p]) dead_sent += path_probes[p];
++    read_bitmap_words(0, 0, 64, words);
++    dead_down = 0;
++    live_down = 0;
++    foreach (words[w])
++      for (int b = 0; b < 64; b++)
++        if (words[w][b] !== 1'b1) begin
++          if (dead_path[64 * w + b]) dead_down++;
++          else live_down++;
++        end
++
++    note($sformatf("health_rate: %s, %0d cycles of traffic, window %0d cycles, filtered %0d, filtered_per_kcycle %0d, dropped %0d (%0d before the fourth lap), timeouts %0d for %0d dead probes, clears %0d, restores %0d, refused %0d, dead paths down %0d, live paths down %0d",
++                   traffic_text, traffic, window_end - window_start, filtered, rate, value[RETURNS_DROPPED], early_dropped,
++                   value[TIMEOUTS], dead_sent, value[HEALTH_CLEARS], value[HEALTH_RESTORES], value[HEALTH_REFUSED],
++                   dead_down, live_down));
++    if (value[RETURNS_DROPPED] != 0)
++      fail($sformatf("health_rate: %0d returns of live paths dropped, %0d of them before the fourth lap (%s)",
++                     value[RETURNS_DROPPED], early_dropped, traffic_text));
++    if (rate < 999 && plane < 0)
++      fail($sformatf("health_rate: %0d filtered per 1,000 cycles over the last %0d cycles, at least 999 (%s)", rate,
++                     window_end - window_start, traffic_text));
++    if (value[TIMEOUTS] != dead_sent)
++      fail($sformatf("health_rate: %0d timeouts for %0d probes of dead paths, so live probes were charged (%s)",
++                     value[TIMEOUTS], dead_sent, traffic_text));
++    if (live_down != 0 || value[HEALTH_RESTORES] != 0 || value[HEALTH_CLEARS] != dead_down)
++      fail($sformatf("health_rate: %0d clears and %0d restores for %0d dead paths down, %0d live paths down (%s)",
++                     value[HEALTH_CLEARS], value[HEALTH_RESTORES], dead_down, live_down, traffic_text));
++    full_check("health_rate", 64);
++    for (int p = 0; p < 4096; p++) dead_path[p] = 0;
++    lane_random = 0;
++  endtask
++
++  // FILTER WRITE DURING AN UPDATE
++  // FILTER goes from rtt_shift 0 to 7 while a good return of a race path is on its way to its filter. The update
++  // may take the old or the new shift, but one of them for the whole of srtt'. The write is swept over the cycles
++  // around the return's arrival, one path a step: path 10 and the paths after it in the walk. Each path first has
++  // one good return of 22 units, then its return at the race: 504 units for path 10, and more for the others,
++  // whose arrivals follow RACE_SPACING cycles apart. The write starts 4 cycles later against the arrival every
++  // fourth path, and the arrivals of each group of four fall on four successive phases of the clocks, so that
++  // the write response lands on every cycle from about 8 before the arrival to 23 after it. Probing has stopped
++  // by then and nothing else is in flight, so the model is not told of the write and the records are judged here.
++  localparam int RACE_PATHS = 32;
++  localparam int RACE_FIRST = 10;
++  localparam int RACE_SPACING = 128;                   // cycles between two arrivals at the race
++  localparam int RACE_FIRST_RTT = 22;                  // units
++  localparam int RACE_RTT = 504;
++
++  // First cycle from now on in which a return of the slot in data, presented in the next cycle, has a sample of
++  // units, or -1 once that is past
++  function automatic longint race_arrival(bit [63:0] data, int units);
++    longint due;
++    bit [15:0] elapsed;
++    due = cycle + 1;
++    forever begin
++      elapsed = nic_at(due)[17:2] - model.slot_send[data[37:28]];
++      if (elapsed == units[15:0]) return due;
++      if (elapsed > units[15:0] && elapsed < 16'h8000) return -1;
++      due++;
++    end
++  endfunction
++
++  task automatic wait_records_settled(string label);
++    bit [31:0] updated;
++    longint start;
++    start = cycle;
++    forever begin
++      read_counter(RECORDS_UPDATED, updated);
++      if (updated == model.fixed_count[RECORDS_UPDATED][31:0]) break;
++      if (cycle - start > 2000) begin
++        fail($sformatf("%s: records_updated %0d, expected %0d", label, updated, model.fixed_count[RECORDS_UPDATED]));
++        break;
++      end
++    end
++  endtask
++
++  task automatic test_filter_shift_race();
++    return_item_t second [RACE_PATHS];
++    longint    arrival [RACE_PATHS];           // edge that takes the return at the race
++    longint    response [RACE_PATHS];          // edge that takes the write response of FILTER = 0x007
++    bit [31:0] first_record [RACE_PATHS];
++    bit [13:0] sample [RACE_PATHS];
++    int        first_offset;
++    int        taken;
++    int        legal;
++    longint    start;
++    longint    due;
++    bit        ok;
++
++    first_offset = -13;
++    void'($value$plusargs("race_offset=%d", first_offset));
++    start_up(100);
++    configure_identity(16'h5EF7, 4'd3);
++    write_register(TIMEOUT, 2500);
++    set_filter(0, 0, 0);
++    delay_min = 40;
++    delay_max = 90;
++    for (int k = 0; k < RACE_PATHS; k++) race_path[RACE_FIRST + k] = 1;
++    hold_rule = 5;
++    enable_probes(0);
++
++    // first returns, 22 units each
++    taken = 0;
++    start = cycle;
++    while (taken < RACE_PATHS && cycle - start < 2000) begin
++      @(posedge clk);
++      while (held.size() != 0) begin
++        return_item_t item;
++        item = held.pop_front();
++        due = race_arrival(item.data, RACE_FIRST_RTT);
++        schedule_return(item.lane, due, item.data, 0, item.epoch);
++        taken++;
++      end
++    end
++    wait_cycles(1000);
++    for (int k = 0; k < RACE_PATHS; k++) check_record(RACE_FIRST + k, "filter_shift_race first return");
++
++    // the next lap's descriptors of the race paths are held, and probing stops after them
++    taken = 0;
++    start = cycle;
++    while (taken < RACE_PATHS && cycle - start < 6000) begin
++      @(posedge clk);
++      while (held.size() != 0 && taken < RACE_PATHS) begin
++        second[taken] = held.pop_front();
++        taken++;
++      end
++    end
++    if (taken < RACE_PATHS) fail($sformatf("filter_shift_race: only %0d race paths probed again", taken));
++    write_register(CONTROL, 0);
++    wait_descriptors_idle();
++    hold_rule = 0;
++    start = cycle;
++    while (queued_returns() != 0 && cycle - start < 1000) @(posedge clk);
++    wait_records_settled("filter_shift_race before the race");
++    for (int k = 0; k < RACE_PATHS; k++) begin
++      if (!model.record_is_known(RACE_FIRST + k)) fail($sformatf("filter_shift_race: record of path %03h undecided", RACE_FIRST + k));
++      first_record[k] = model.only_record(RACE_FIRST + k);
++    end
++
++    // arrivals: path 10 at 504 units, the others RACE_SPACING cycles and one phase apart
++    due = race_arrival(second[0].data, RACE_RTT);
++    if (due < 0 || due < cycle + 2 * RACE_SPACING)
++      fail($sformatf("filter_shift_race: too late for a sample of %0d units of path %03h", RACE_RTT, RACE_FIRST));
++    for (int k = 0; k < RACE_PATHS; k++) begin
++      arrival[k] = due + 1 + RACE_SPACING * k + k % 4;
++      schedule_return(k % 4, arrival[k] - 1, second[k].data, 0, second[k].epoch);
++    end
++
++    // one FILTER write a path
++    for (int k = 0; k < RACE_PATHS; k++) begin
++      int path;
++      longint write_start;
++      path = RACE_FIRST + k;
++      write_start = arrival[k] + first_offset + 4 * (k / 4);
++      if (cycle >= write_start) begin
++        fail($sformatf("filter_shift_race: path %03h, the write could not start %0d cycles from the arrival", path,
++                       write_start - arrival[k]));
++        break;
++      end
++      while (cycle < write_start) @(posedge clk);
++      axi_write(FILTER, 32'h0000_0007, ok);
++      response[k] = cycle;
++      if (!ok) fail("filter_shift_race: FILTER write failed");
++      while (cycle <= arrival[k]) @(posedge clk);
++      if (model.pending[path].size() != 1 || model.pending[path][0].kind != GOOD)
++        fail($sformatf("filter_shift_race: return of path %03h not taken as one good return", path));
++      else
++        sample[k] = model.pending[path][0].rtt;
++      wait_records_settled("filter_shift_race");
++      axi_write(FILTER, 32'h0000_0000, ok);
++      if (!ok) fail("filter_shift_race: FILTER write failed");
++    end
++
++    // Legal records. A return that arrives after the write response is filtered with the new shift only.
++    legal = 0;
++    for (int k = 0; k < RACE_PATHS; k++) begin
++      int        path;
++      int        request;
++      bit [31:0] value;
++      bit [31:0] old_record;
++      bit [31:0] new_record;
++      bit        allowed;
++      path = RACE_FIRST + k;
++      old_record = filter_update(first_record[k], 0, sample[k], 3'd0, 3'd0, 3'd0, 8'd26, 4'd3, 4'd4, request);
++      new_record = filter_update(first_record[k], 0, sample[k], 3'd7, 3'd0, 3'd0, 8'd26, 4'd3, 4'd4, request);
++      read_record(path, value);
++      allowed = value == new_record || (value == old_record && response[k] >= arrival[k]);
++      note($sformatf("filter_shift_race: path %03h, srtt %0d, sample %0d units, write response %0d cycles from the arrival, record %s, %s",
++                     path, first_record[k][13:0], sample[k], response[k] - arrival[k], record_text(value),
++                     allowed ? "legal" : "not legal"));
++      if (allowed) legal++;
++      else if (response[k] >= arrival[k])
++        fail($sformatf("filter_shift_race: path %03h reads srtt %0d after srtt %0d and a sample of %0d units met a FILTER write (response %0d cycles from the arrival), expected %0d (old rtt_shift) or %0d (new), record %s",
++                       path, value[13:0], first_record[k][13:0], sample[k], response[k] - arrival[k], old_record[13:0],
++                       new_record[13:0], record_text(value)));
++      else
++        fail($sformatf("filter_shift_race: path %03h reads srtt %0d after srtt %0d and a sample of %0d units that arrived %0d cycles after the FILTER write response, expected %0d (new rtt_shift), record %s",
++                       path, value[13:0], first_record[k][13:0], sample[k], arrival[k] - response[k], new_record[13:0],
++                       record_text(value)));
++      // the model, never told of the write, takes the record read
++      void'(model.record_is_known(path));
++      model.candidates[path].delete();
++      model.candidates[path].push_back('{record: value, mask: 1, good: 0, stale: 0, timeouts: 0, dropped: 0, clears: 0,
++                                         restores: 0});
++    end
++    note($sformatf("filter_shift_race: %0d of %0d records legal", legal, RACE_PATHS));
++    for (int k = 0; k < RACE_PATHS; k++) race_path[RACE_FIRST + k] = 0;
++    quiesce("filter_shift_race");
++    full_check("filter_shift_race", 16);
++  endtask
++
++  // ONE RUN, ONE OR TWO TESTS
++  task automatic run_test(string name);
++    case (name)
++      "workload": test_workload();
++      "burst": test_burst();
++      "ready_dips": test_ready_dips();
++      "slot_races": test_slot_races();
++      "health": begin
++        test_health();
++        test_loss_rule_off(0);
++      end
++      "loss_rule_off": test_loss_rule_off();
++      "same_bank": test_same_bank();
++      "axi_phase": test_axi_phase();
++      "core_reset": test_core_reset();
++      "axi_reset": test_axi_reset();
++      "both_resets": test_both_resets();
++      "backpressure": test_backpressure();
++      "random": test_random();
++      "plane_failure": test_plane_failure();
++      "health_rate": test_health_rate();
++      "filter_shift_race": test_filter_shift_race();
++      default: fail($sformatf("unknown test %s", name));
++    endcase
++  endtask
++
++  // Traffic knobs as declared, for a second test in one run
++  function automatic void default_knobs();
++    return_percent = 100;
++    delay_min = 30;
++    delay_max = 110;
++    quantum = 1;
++    lane_random = 0;
++    duplicate_percent = 0;
++    duplicate_mode = 0;
++    foreign_percent = 0;
++    corrupt_percent = 0;
++    hold_all = 0;
++    hold_rule = 0;
++    held_slot_banks = '0;
++    lanes_paused = 0;
++    ready_mode = 0;
++    ready_dip_percent = 20;
++    ready_forced = 1;
++    bitmap_background = 0;
++    bitmap_background_percent = 30;
++    record_probe_cycles = 0;
++    axi_ready_mode = 0;
++    axi_skew = 0;
++    held.delete();
++    for (int p = 0; p < 4096; p++) begin
++      dead_path[p] = 0;
++      race_path[p] = 0;
++      path_probes[p] = 0;
++    end
++  endfunction
++
++  // Both resets fall a quarter period after an edge, and start_up of the next test releases them
++  task automatic restart();
++    @(posedge clk);
++    #(period_ns / 4.0);
++    rst_n = 0;
++    axi_rst_n = 0;
++    axi_abort = 1;
++    clear_register_shadows();
++    core_in_reset = 1;
++    core_ready_seen = 0;
++    no_probe_until = 1 << 40;
++    probe_gap_expected = -1;
++    last_accept_cycle = 0;
++    accepted_total = 0;
++    default_knobs();
++  endtask
++
    // ===================================================================================================
    // RUN
    // ===================================================================================================
-@@ -2584,6 +3046,7 @@
-       "both_resets": test_both_resets();
-       "backpressure": test_backpressure();
-       "random": test_random();
-+      "plane_failure": test_plane_failure();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
+@@ -2567,25 +3443,16 @@
+     for (int p = 0; p < 4096; p++) dead_path[p] = 0;
+     watchdog_cycles = test_name == "workload" ? 250000 : 200000;
  
+-    case (test_name)
+-      "workload": test_workload();
+-      "burst": test_burst();
+-      "ready_dips": test_ready_dips();
+-      "slot_races": test_slot_races();
+-      "health": begin
+-        test_health();
+-        test_loss_rule_off(0);
++    // one call site, because the simulator copies a task's body into every place that calls it
++    if ($value$plusargs("then=%s", then_name)) tests_to_run = 2;
++    for (int t = 0; t < tests_to_run; t++) begin
++      if (t == 1) begin
++        restart();
++        test_name = then_name;
++        watchdog_cycles = cycle + 200000;
+       end
+-      "loss_rule_off": test_loss_rule_off();
+-      "same_bank": test_same_bank();
+-      "axi_phase": test_axi_phase();
+-      "core_reset": test_core_reset();
+-      "axi_reset": test_axi_reset();
+-      "both_resets": test_both_resets();
+-      "backpressure": test_backpressure();
+-      "random": test_random();
+-      default: fail($sformatf("unknown test %s", test_name));
+-    endcase
++      run_test(test_name);
++    end
+ 
+     if (model.rotation_checked == 0 && test_name == "workload") fail("bank rotation was never checked");
+     note($sformatf("bank_rotation: largest gap %0d allocations in %0d checked; issue rate judged in %0d cycles (every cycle), %0d (3 in 5), %0d (1 in 3), %0d (1 in 14, longest gap %0d)",
