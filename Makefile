@@ -205,7 +205,9 @@ lane-fill-full-rate-b2: $(B2_SOURCE_DIR)/patched
 # DESIGN REVIEW R-18: THE PLANE FAILURE
 # A probe, not a check, and not part of CI: test=plane_failure on a grade's own RTL at its own period, in ten runs
 # over traffic seeds and starts. It prints each run's verdict and the live returns that the lanes dropped, and
-# fails when any run fails. A bench without the test gets it from tests/cases/plane_failure.patch.
+# fails when any run fails. A bench without the test gets it from tests/cases/plane_failure.patch. B3's runs for
+# 14 timeouts with every live return on a random lane after 150 cycles, so that the good streaks pass the restore
+# threshold and the health unit sees one request a cycle for most of the run.
 .PHONY: plane-failure plane-failure-b2 plane-failure-b3
 plane-failure:
 	tests/plane_failure_probe.sh build/bench-period/plane-failure
@@ -214,7 +216,17 @@ plane-failure-b2: $(B2_SOURCE_DIR)/patched
 	tests/plane_failure_probe.sh build/bench-period/plane-failure-b2 designs/b2.json
 
 plane-failure-b3: $(B3_SOURCE_DIR)/patched
-	tests/plane_failure_probe.sh build/bench-period/plane-failure-b3 designs/b3.json
+	PLANE_FAILURE_PLUSARGS="+plane_timeouts=14 +plane_lane_random=1 +plane_delay_min=150 +plane_delay_max=150" \
+		tests/plane_failure_probe.sh build/bench-period/plane-failure-b3 designs/b3.json
+
+# HEALTH UNIT AT ONE REQUEST A CYCLE
+# A probe, not a check, and not part of CI: test=health_rate on B3's RTL at FILTER_PIPES 4 and 2 (a copy of the
+# bench passes the parameter to the design), every path up and one dead plane of 16 over 60,000 cycles, each in
+# five runs over traffic seeds and starts. It prints each run's verdict, returns dropped, filtered rate, timeouts
+# against dead probes and clears, and fails when any run fails. HEALTH_RATE_PIPES picks other sizes.
+.PHONY: health-rate-b3
+health-rate-b3: $(B3_SOURCE_DIR)/patched
+	tests/health_rate_probe.sh build/bench-period/health-rate-b3 designs/b3.json
 
 # B1 SOURCE
 # B1 is B0 with the loss rule's off value. Its RTL and bench are the frozen ones with the patches
