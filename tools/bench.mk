@@ -8,7 +8,7 @@ STARTS ?= 1 2 3
 BENCH_TAG ?= $(basename $(notdir $(BENCH_DESIGN)))
 BENCH_PERIOD_OUT = $(BENCH_PROJECT)/build/bench-period/$(BENCH_TAG)-$(PERIOD_NS)
 
-.PHONY: bench-period rtt-saturates-fault lane-hold-fault bank-order-fault
+.PHONY: bench-period rtt-saturates-fault lane-hold-fault bank-order-fault health-rate-fault
 
 # BENCH AT ANY PERIOD
 # Every run of BENCH_DESIGN's bench at PERIOD_NS from each of STARTS. It fails if any run does not
@@ -61,3 +61,19 @@ bank-order-fault:
 		BENCH_RUNS=test=same_bank $(BENCH_TOOLS)/bench_period.sh $(BANK_ORDER_FAULT) )
 	grep -q '^FAIL start 0 test=same_bank ' $(BANK_ORDER_FAULT)/summary.txt
 	grep -m 1 -o 'BENCH FAIL.*plane_failure: [0-9]* returns of live paths dropped.*' $(BANK_ORDER_FAULT)/start0/test=same_bank.log
+
+# HEALTH RATE AND FILTER SHIFT
+# B3's bench on B2's RTL, whose health unit takes a cycle for every request and whose filter shifts the
+# two terms of srtt in two cycles. health_rate must fail on it with returns of live paths dropped, and
+# filter_shift_race with a record that has neither shift.
+HEALTH_RATE_FAULT = $(BENCH_PROJECT)/build/bench-period/health-rate-fault
+
+health-rate-fault:
+	$(MAKE) -C $(BENCH_PROJECT) --no-print-directory b2-source b3-source
+	rm -rf $(HEALTH_RATE_FAULT)
+	! ( cd $(BENCH_PROJECT) && BENCH_DESIGN=designs/b3.json BENCH_RTL_DIR=build/b2/source/rtl PERIOD_NS=0.943 STARTS=0 \
+		BENCH_RUNS='test=(health_rate|filter_shift_race)$$' $(BENCH_TOOLS)/bench_period.sh $(HEALTH_RATE_FAULT) )
+	grep -q '^FAIL start 0 test=health_rate ' $(HEALTH_RATE_FAULT)/summary.txt
+	grep -q '^FAIL start 0 test=filter_shift_race ' $(HEALTH_RATE_FAULT)/summary.txt
+	grep -m 1 -o 'BENCH FAIL.*health_rate: [0-9]* returns of live paths dropped.*' $(HEALTH_RATE_FAULT)/start0/test=health_rate.log
+	grep -m 1 -o 'BENCH FAIL.*filter_shift_race.*' $(HEALTH_RATE_FAULT)/start0/test=filter_shift_race.log
