@@ -225,12 +225,27 @@ plane-failure-b3: $(B3_SOURCE_DIR)/patched
 
 # HEALTH UNIT AT ONE REQUEST A CYCLE
 # A probe, not a check, and not part of CI: test=health_rate on B3's RTL at FILTER_PIPES 4 and 2 (a copy of the
-# bench passes the parameter to the design), every path up and one dead plane of 16 over 60,000 cycles, each in
-# five runs over traffic seeds and starts. It prints each run's verdict, returns dropped, filtered rate, timeouts
-# against dead probes and clears, and fails when any run fails. HEALTH_RATE_PIPES picks other sizes.
-.PHONY: health-rate-b3
+# bench passes the parameter to the design), every path up with each return on its path's own lane, and one dead
+# plane of 16 with random lanes over 60,000 cycles, each in five runs over traffic seeds and starts. It prints
+# each run's verdict, returns dropped, filtered rate, timeouts against dead probes and clears, and fails when any
+# run fails. HEALTH_RATE_PIPES picks other sizes. health-rate-b3-lanes runs the field case, every path up with
+# random lanes, where lanes also wait for busy slot banks; health-rate-b3-lanes-quiet runs it with HEALTH's
+# good streak threshold at 15, so that no health request is made. health-rate-b2 runs the default cases on B2's
+# RTL, which stands for the grades before B3.
+HEALTH_RATE_LANES = +test=health_rate +rate_lane_random=1
+.PHONY: health-rate-b3 health-rate-b3-lanes health-rate-b3-lanes-quiet health-rate-b2
 health-rate-b3: $(B3_SOURCE_DIR)/patched
 	tests/health_rate_probe.sh build/bench-period/health-rate-b3 designs/b3.json
+
+health-rate-b3-lanes: $(B3_SOURCE_DIR)/patched
+	HEALTH_RATE_RUNS="$(HEALTH_RATE_LANES)" tests/health_rate_probe.sh build/bench-period/health-rate-b3-lanes designs/b3.json
+
+health-rate-b3-lanes-quiet: $(B3_SOURCE_DIR)/patched
+	HEALTH_RATE_RUNS="$(HEALTH_RATE_LANES) +rate_quiet=1" \
+		tests/health_rate_probe.sh build/bench-period/health-rate-b3-lanes-quiet designs/b3.json
+
+health-rate-b2: $(B2_SOURCE_DIR)/patched $(B3_SOURCE_DIR)/patched
+	BENCH_RTL_DIR=build/b2/source/rtl tests/health_rate_probe.sh build/bench-period/health-rate-b2 designs/b3.json
 
 # B1 SOURCE
 # B1 is B0 with the loss rule's off value. Its RTL and bench are the frozen ones with the patches

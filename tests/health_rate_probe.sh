@@ -31,10 +31,13 @@ for old, new in edits:
     text = text.replace(old, new)
 open(path, "w").write(text)
 PYTHON
-python3 - "$design" "$out/design.json" <<'PYTHON'
+# The runs, separated by semicolons: by default every path up with each return on its path's own lane, and one
+# dead plane with random lanes. HEALTH_RATE_RUNS names others, such as the field case with random lanes.
+runs=${HEALTH_RATE_RUNS:-+test=health_rate; +test=health_rate +rate_plane=3 +rate_cycles=60000 +rate_lane_random=1}
+python3 - "$design" "$out/design.json" "$runs" <<'PYTHON'
 import json, sys
 design = json.load(open(sys.argv[1]))
-design["bench"]["plusargs"] = ["+test=health_rate", "+test=health_rate +rate_plane=3 +rate_cycles=60000"]
+design["bench"]["plusargs"] = [run.strip() for run in sys.argv[3].split(";")]
 json.dump(design, open(sys.argv[2], "w"), indent=1)
 PYTHON
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
@@ -51,7 +54,7 @@ for pipes in $pipes_list; do
         PERIOD_NS=$period STARTS=$start BENCH_SEEDS=$((start + 3)) tools/bench_period.sh "$out/pipes$pipes/random$start" \
             > "$out/pipes$pipes-random$start.log" 2>&1
     done
-    expected=$((expected + 10))
+    expected=$((expected + 5 * $(echo "$runs" | tr ';' '\n' | grep -c .)))
 done
 
 # TABLE

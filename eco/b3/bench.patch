@@ -357,7 +357,7 @@
      read_counter(TIMEOUTS, value);
      if (value != 1)
        fail($sformatf("largest_timeout_charged: %0d timeouts %0d cycles after the dead probe expired, expected 1", value,
-@@ -2542,6 +2787,637 @@
+@@ -2542,6 +2787,648 @@
      return_percent = 100;
    endtask
  
@@ -596,8 +596,10 @@
 +
 +  // HEALTH RATE
 +  // One return a cycle once every path's good streak has passed the restore threshold, so that every good
-+  // return asks the health unit for a restore that changes nothing. By default every probe comes back on a
-+  // random lane 1 to 400 cycles after it was taken. +rate_plane=N kills every path of entropy index N and brings
++  // return asks the health unit for a restore that changes nothing. By default every probe comes back on its
++  // path's own lane 1 to 400 cycles after it was taken. +rate_lane_random=1 puts each return on a random lane,
++  // as in the field case; a lane then also waits for busy slot banks, and may drop returns with or without
++  // health requests (Throughput). +rate_plane=N kills every path of entropy index N and brings
 +  // every other probe back after one fixed round trip (+rate_round_trip, else 60 to 250 cycles drawn from the
 +  // seed). +rate_cycles sets the cycles of traffic, of which the last ones from RATE_SETTLE on are judged. The
 +  // filtered rate is judged only with every path up. With a dead plane the scanner charges the dead probes in
@@ -638,10 +640,16 @@
 +    bit [31:0] value [COUNTERS];
 +    bit [63:0] words [$];
 +    string     traffic_text;
++    int        lane_choice;
++    int        quiet;
 +
 +    plane = -1;
 +    round_trip = 0;
 +    traffic = RATE_SETTLE + RATE_WINDOW;
++    lane_choice = 0;
++    quiet = 0;
++    void'($value$plusargs("rate_lane_random=%d", lane_choice));
++    void'($value$plusargs("rate_quiet=%d", quiet));
 +    void'($value$plusargs("rate_plane=%d", plane));
 +    if (plane >= 0) round_trip = random_range(60, 250);
 +    void'($value$plusargs("rate_round_trip=%d", round_trip));
@@ -654,16 +662,19 @@
 +    release_resets(RATE_TIMEOUT);
 +    program_entropy_range(0, 256);
 +    wait_core_ready("start");
++    // +rate_quiet=1: a good streak threshold of 15 never restores, so no good return makes a request
++    if (quiet != 0) write_register(HEALTH, {16'd0, 4'd15, 4'd3, 8'd26});
 +    for (int p = 0; p < 4096; p++) begin
 +      dead_path[p] = plane >= 0 && p % 16 == plane;
 +      path_probes[p] = 0;
 +    end
-+    lane_random = 1;
++    lane_random = lane_choice != 0;
 +    quantum = 1;
 +    delay_min = round_trip > 0 ? round_trip : 1;
 +    delay_max = round_trip > 0 ? round_trip : 400;
 +    traffic_text = plane >= 0 ? $sformatf("entropy index %0d dead, round trip %0d cycles", plane, round_trip)
 +                              : "every path up, round trips of 1 to 400 cycles";
++    traffic_text = {traffic_text, lane_random ? ", random lanes" : ", own lanes", quiet != 0 ? ", no restore" : ""};
 +    bitmap_background = 1;
 +    bitmap_background_percent = 30;
 +    enable_probes(0);
@@ -995,7 +1006,7 @@
    // ===================================================================================================
    // RUN
    // ===================================================================================================
-@@ -2567,25 +3443,16 @@
+@@ -2567,25 +3454,16 @@
      for (int p = 0; p < 4096; p++) dead_path[p] = 0;
      watchdog_cycles = test_name == "workload" ? 250000 : 200000;
  

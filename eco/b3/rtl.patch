@@ -49,3 +49,192 @@
        end
      end
    end
+--- a/rtl/health_unit.sv
++++ b/rtl/health_unit.sv
+@@ -25,10 +25,23 @@
+ 
+   logic [FILTER_PIPES-1:0]       head_valid;
+   logic [FILTER_PIPES-1:0][12:0] head_entry;        // {clear, path}
+-  logic [FILTER_PIPES-1:0]       pop;
++  logic [FILTER_PIPES-1:0]       pop;               // head taken for a decision
++  logic [FILTER_PIPES-1:0]       drop;              // head checked and dropped
++  logic [FILTER_PIPES-1:0]       head_kept;         // head checked and not droppable
++  logic [FILTER_PIPES-1:0]       decide_ready;      // heads that may be taken for a decision
++  logic [FILTER_PIPES-1:0]       check_pick;
+   logic [1:0]                    first_queue;       // round-robin start
+   logic [1:0]                    next_queue;
+   logic [12:0]                   chosen;
++  logic [12:0]                   check_chosen;
++
++  logic        check_valid;
++  logic [1:0]  check_queue;
++  logic        check_clear;
++  logic [11:0] check_path;
++  logic [FILTER_PIPES-1:0] check_busy;              // queue whose head is being checked
++  logic        check_bit;
++  logic        check_droppable;
+ 
+   logic        read_valid;
+   logic        read_clear;
+@@ -75,7 +88,7 @@
+         if (request_valid[k]) begin
+           write_pointer <= advance(write_pointer);
+         end
+-        if (pop[k]) begin
++        if (pop[k] | drop[k]) begin
+           read_pointer <= advance(read_pointer);
+         end
+       end
+@@ -104,6 +117,17 @@
+   end
+ 
+   // ARBITRATION
++  // One head a cycle is taken for a decision, in turn. A second head, from another queue, is
++  // checked in the next cycle against the mask and dropped there if it would change nothing.
++  // The checked queue is taken for a decision in that cycle only when no other queue has a
++  // head, and the check is then void. A head found to change something is not checked again,
++  // so it waits for its turn.
++  for (genvar k = 0; k < FILTER_PIPES; k++) begin : g_busy
++    assign check_busy[k] = check_valid & (check_queue == 2'(k));
++  end
++
++  assign decide_ready = (|(head_valid & ~check_busy)) ? (head_valid & ~check_busy) : head_valid;
++
+   always_comb begin
+     int queue;
+     queue = 0;
+@@ -115,7 +139,7 @@
+         queue = queue - FILTER_PIPES;
+       end
+       for (int candidate = 0; candidate < FILTER_PIPES; candidate++) begin
+-        if (candidate == queue && head_valid[candidate]) begin
++        if (candidate == queue && decide_ready[candidate]) begin
+           pop = '0;
+           pop[candidate] = 1'b1;
+           next_queue = (candidate == FILTER_PIPES - 1) ? 2'd0 : 2'(candidate + 1);
+@@ -131,15 +155,45 @@
+     end
+   end
+ 
++  always_comb begin
++    int queue;
++    queue = 0;
++    check_pick = '0;
++    for (int offset = FILTER_PIPES - 1; offset >= 0; offset--) begin
++      queue = int'(next_queue) + offset;
++      if (queue >= FILTER_PIPES) begin
++        queue = queue - FILTER_PIPES;
++      end
++      for (int candidate = 0; candidate < FILTER_PIPES; candidate++) begin
++        if (candidate == queue && head_valid[candidate] && !check_busy[candidate] && !pop[candidate]
++            && !head_kept[candidate]) begin
++          check_pick = '0;
++          check_pick[candidate] = 1'b1;
++        end
++      end
++    end
++  end
++
++  always_comb begin
++    check_chosen = '0;
++    for (int k = 0; k < FILTER_PIPES; k++) begin
++      check_chosen = check_chosen | ({13{check_pick[k]}} & head_entry[k]);
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       first_queue <= 2'd0;
+       request_credit <= '0;
+       read_valid <= 1'b0;
++      check_valid <= 1'b0;
++      head_kept <= '0;
+     end else begin
+       first_queue <= next_queue;
+-      request_credit <= pop;
++      request_credit <= pop | drop;
+       read_valid <= |pop;
++      check_valid <= |check_pick;
++      head_kept <= (head_kept & ~(pop | drop)) | (check_busy & ~(pop | drop));
+     end
+   end
+ 
+@@ -150,6 +204,22 @@
+     end
+   end
+ 
++  function automatic int queue_index(input logic [FILTER_PIPES-1:0] one_hot);
++    queue_index = 0;
++    for (int k = 0; k < FILTER_PIPES; k++) begin
++      if (one_hot[k]) begin
++        queue_index = k;
++      end
++    end
++  endfunction
++
++  always_ff @(posedge clk) begin
++    if (|check_pick) begin
++      {check_clear, check_path} <= check_chosen;
++      check_queue <= 2'(queue_index(check_pick));
++    end
++  end
++
+   // MASK READ
+   assign mask_word = mask[read_path[11:6]];
+ 
+@@ -171,6 +241,18 @@
+     end
+   end
+ 
++  // CHECK
++  // A restore of a path that is up, or a clear of one that is down, changes nothing. The mask
++  // flops hold every decision but the one in the decide stage, so a head for that stage's path
++  // is kept. The request in the read stage comes from another queue, so it is for another path.
++  assign check_bit = mask[check_path[11:6]][check_path[5:0]];
++  assign check_droppable = (check_clear ? ~check_bit : check_bit) & ~(decide_valid & (decide_path == check_path));
++  assign drop = check_busy & ~pop & {FILTER_PIPES{check_droppable}};
++
++  a_one_leaves: assert property (@(posedge clk) disable iff (reset !== 1'b0) (pop & drop) == '0);
++  a_other_path: assert property (@(posedge clk) disable iff (reset !== 1'b0)
++    !(check_valid && read_valid && check_path == read_path));
++
+   // DECISION
+   // A clear of the last path still set for a destination is refused, and requests that
+   // change nothing are dropped.
+--- a/rtl/path_filter.sv
++++ b/rtl/path_filter.sv
+@@ -64,6 +64,7 @@
+   logic        update_loss;
+   logic [13:0] update_rtt;
+   logic [13:0] update_rtt_shifted;
++  logic [2:0]  update_rtt_shift;     // the shift that rtt_shifted was made with
+   logic        update_near;          // word of the event one ahead
+   logic        update_far;           // word of the event two ahead
+   logic [63:0] bank_word;
+@@ -128,7 +129,8 @@
+   assign issue = event_valid & health_room & ~window_blocks & ~(head_read & bank_writing);
+   assign event_ready = issue;
+ 
+-  // Shifted before the forward select, off the critical path.
++  // Shifted before the forward select, off the critical path. The shift goes with the event, so
++  // that both terms of the update use the same value when FILTER is written meanwhile.
+   assign rtt_shifted = event_rtt >> cfg_rtt_shift;
+ 
+   // PIPELINE CLOCK GATE
+@@ -156,6 +158,7 @@
+     update_loss <= event_loss;
+     update_rtt <= event_rtt;
+     update_rtt_shifted <= rtt_shifted;
++    update_rtt_shift <= cfg_rtt_shift;
+     update_near <= head_near;
+     update_far <= head_far & ~head_near;
+   end
+@@ -176,7 +179,7 @@
+ 
+   // smoothed RTT
+   assign srtt_old = current_record[13:0];
+-  assign srtt_good = srtt_old - (srtt_old >> cfg_rtt_shift) + update_rtt_shifted;
++  assign srtt_good = srtt_old - (srtt_old >> update_rtt_shift) + update_rtt_shifted;
+   assign srtt_new = update_loss ? srtt_old : srtt_good;
+ 
+   // distance from the old average
