@@ -51,7 +51,7 @@
    end
 --- a/rtl/health_unit.sv
 +++ b/rtl/health_unit.sv
-@@ -25,10 +25,23 @@
+@@ -25,10 +25,24 @@
  
    logic [FILTER_PIPES-1:0]       head_valid;
    logic [FILTER_PIPES-1:0][12:0] head_entry;        // {clear, path}
@@ -67,6 +67,7 @@
 +  logic [12:0]                   check_chosen;
 +
 +  logic        check_valid;
++  logic        check_same;                          // in the word of the read stage
 +  logic [1:0]  check_queue;
 +  logic        check_clear;
 +  logic [11:0] check_path;
@@ -76,7 +77,16 @@
  
    logic        read_valid;
    logic        read_clear;
-@@ -75,7 +88,7 @@
+@@ -41,6 +55,8 @@
+   logic [63:0] decide_word;
+ 
+   logic [63:0][63:0] mask;
++  logic [1:0][4:0]  half_select;                    // word within the even and the odd half
++  logic [1:0][63:0] half_word;
+   logic [63:0] mask_word;
+   logic [63:0] bit_select;
+   logic [15:0] destination_bits;
+@@ -75,7 +91,7 @@
          if (request_valid[k]) begin
            write_pointer <= advance(write_pointer);
          end
@@ -85,15 +95,16 @@
            read_pointer <= advance(read_pointer);
          end
        end
-@@ -104,6 +117,17 @@
+@@ -104,6 +120,18 @@
    end
  
    // ARBITRATION
 +  // One head a cycle is taken for a decision, in turn. A second head, from another queue, is
 +  // checked in the next cycle against the mask and dropped there if it would change nothing.
-+  // The checked queue is taken for a decision in that cycle only when no other queue has a
-+  // head, and the check is then void. A head found to change something is not checked again,
-+  // so it waits for its turn.
++  // It must lie in the decided head's word, which the read stage reads then, or in the other
++  // half of the mask, whose word select is free then. The checked queue is taken for a decision
++  // in that cycle only when no other queue has a head, and the check is then void. A head found
++  // to change something is not checked again, so it waits for its turn.
 +  for (genvar k = 0; k < FILTER_PIPES; k++) begin : g_busy
 +    assign check_busy[k] = check_valid & (check_queue == 2'(k));
 +  end
@@ -103,7 +114,7 @@
    always_comb begin
      int queue;
      queue = 0;
-@@ -115,7 +139,7 @@
+@@ -115,7 +143,7 @@
          queue = queue - FILTER_PIPES;
        end
        for (int candidate = 0; candidate < FILTER_PIPES; candidate++) begin
@@ -112,7 +123,7 @@
            pop = '0;
            pop[candidate] = 1'b1;
            next_queue = (candidate == FILTER_PIPES - 1) ? 2'd0 : 2'(candidate + 1);
-@@ -131,15 +155,45 @@
+@@ -131,15 +159,46 @@
      end
    end
  
@@ -127,7 +138,8 @@
 +      end
 +      for (int candidate = 0; candidate < FILTER_PIPES; candidate++) begin
 +        if (candidate == queue && head_valid[candidate] && !check_busy[candidate] && !pop[candidate]
-+            && !head_kept[candidate]) begin
++            && !head_kept[candidate] && |pop
++            && (head_entry[candidate][11:6] == chosen[11:6] || head_entry[candidate][6] != chosen[6])) begin
 +          check_pick = '0;
 +          check_pick[candidate] = 1'b1;
 +        end
@@ -159,7 +171,7 @@
      end
    end
  
-@@ -150,6 +204,22 @@
+@@ -150,8 +209,32 @@
      end
    end
  
@@ -175,14 +187,25 @@
 +  always_ff @(posedge clk) begin
 +    if (|check_pick) begin
 +      {check_clear, check_path} <= check_chosen;
++      check_same <= check_chosen[11:6] == chosen[11:6];
 +      check_queue <= 2'(queue_index(check_pick));
 +    end
 +  end
 +
    // MASK READ
-   assign mask_word = mask[read_path[11:6]];
+-  assign mask_word = mask[read_path[11:6]];
++  // Each half of the mask (path[6]) has its own word select. A checked head in the other half
++  // takes that half's select; one in the read stage's word reads that word.
++  for (genvar h = 0; h < 2; h++) begin : g_half
++    assign half_select[h] = (check_valid && !check_same && check_path[6] == 1'(h)) ? check_path[11:7] : read_path[11:7];
++    assign half_word[h] = mask[{half_select[h], 1'(h)}];
++  end
++
++  assign mask_word = half_word[read_path[6]];
  
-@@ -171,6 +241,18 @@
+   // The word being changed in the decide stage is taken from there, as the mask flops hold
+   // the old word until the end of the cycle.
+@@ -171,6 +254,20 @@
      end
    end
  
@@ -190,13 +213,15 @@
 +  // A restore of a path that is up, or a clear of one that is down, changes nothing. The mask
 +  // flops hold every decision but the one in the decide stage, so a head for that stage's path
 +  // is kept. The request in the read stage comes from another queue, so it is for another path.
-+  assign check_bit = mask[check_path[11:6]][check_path[5:0]];
++  assign check_bit = half_word[check_path[6]][check_path[5:0]];
 +  assign check_droppable = (check_clear ? ~check_bit : check_bit) & ~(decide_valid & (decide_path == check_path));
 +  assign drop = check_busy & ~pop & {FILTER_PIPES{check_droppable}};
 +
 +  a_one_leaves: assert property (@(posedge clk) disable iff (reset !== 1'b0) (pop & drop) == '0);
 +  a_other_path: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-+    !(check_valid && read_valid && check_path == read_path));
++    !check_valid || (read_valid && check_path != read_path));
++  a_check_word: assert property (@(posedge clk) disable iff (reset !== 1'b0)
++    !check_valid || (check_same ? check_path[11:6] == read_path[11:6] : check_path[6] != read_path[6]));
 +
    // DECISION
    // A clear of the last path still set for a destination is refused, and requests that
