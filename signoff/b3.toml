@@ -1,6 +1,12 @@
 include = ["signoff/pte-b3.limits.toml", "signoff/l_bumps.toml"]
 design = "designs/b3.json"
 
+# SHIFT MODE CLOCKS
+# Shift mode leaves the scan enable free, so the functional paths between the two clocks are
+# searched there too. The tester drives both clock ports with the one shift clock, at most 10 ps
+# apart, so the two are of a fixed phase, as in functional mode, where axi_clk is generated.
+related_clocks = [["clk", "axi_clk"]]
+
 [vars]
 b3_dir = "build/b3/results/asap7/pte/base"     # where make b3 leaves the layout
 
@@ -34,6 +40,15 @@ uncertainty_ns = [0.008, 0.0588]
 synth = "$b3_dir/1_2_yosys.v"
 def = "$b3_dir/6_final.def"
 gds = "$b3_dir/6_final.gds"
+
+# RESETS IN SHIFT MODE
+# With the scan enable free, each reset pin's first synchronizer stage is searched in shift mode as
+# in functional mode.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "both resets are asynchronous at the port and enter through two-flop synchronizers, which shift mode times with the scan enable free"
 
 # POWER RULES
 # The design's bench with the record bank and counter gate rules bound to the macros and gates.
