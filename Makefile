@@ -223,6 +223,17 @@ plane-failure-b3: $(B3_SOURCE_DIR)/patched
 	PLANE_FAILURE_PLUSARGS="+plane_timeouts=14 +plane_lane_random=1 +plane_delay_min=150 +plane_delay_max=150" \
 		tests/plane_failure_probe.sh build/bench-period/plane-failure-b3 designs/b3.json
 
+# The rows of the specification's outcome table for dead planes and of its held-bank shares, each in ten
+# runs of the plane failure with the row's dead set, TIMEOUT, round trip and run length, on B3's RTL or
+# on B2's, which stands for A0 to B2. A probe, not a check: it prints the ranges and fails only when a row
+# cannot be read.
+.PHONY: plane-outcomes-b3 plane-outcomes-b2
+plane-outcomes-b3: $(B3_SOURCE_DIR)/patched
+	tests/plane_outcomes_probe.sh build/bench-period/plane-outcomes-b3 designs/b3.json
+
+plane-outcomes-b2: $(B2_SOURCE_DIR)/patched $(B3_SOURCE_DIR)/patched
+	BENCH_RTL_DIR=build/b2/source/rtl tests/plane_outcomes_probe.sh build/bench-period/plane-outcomes-b2 designs/b3.json
+
 # HEALTH UNIT AT ONE REQUEST A CYCLE
 # A probe, not a check, and not part of CI: test=health_rate on B3's RTL at FILTER_PIPES 4 and 2 (a copy of the
 # bench passes the parameter to the design), every path up with each return on its path's own lane, and one dead
