@@ -25,7 +25,13 @@ section *B3* and the specification's *Slot-bank order* before B3's RTL was writt
 intended RTL built in a scratch copy of B2's and run on B2's testbench and on the plane-failure
 case, and B2's netlist traced from the pointer's inputs. The section was then rewritten with the
 fixes below, which came from that reading, and the rewritten section was not read again as a
-whole. B3-8 and B3-9 come from the model of B3's bank order (``model/bank_order.m``). RT-1 to RT-5 come from a
+whole. B3-8 and B3-9 come from the model of B3's bank order (``model/bank_order.m``). R35-1 to R35-11 come
+from one reading of the plan's B3 subsections *Health unit rate*, *Filter shift*, *Scan enable* and
+*Layout* and of the specification's *Health rules*, *Filter arithmetic*, *Throughput* and *Requests
+that meet*, in the first form of the mend (the second head was checked only in the other half of
+the mask, through the decision's own word select split in two). The reader did not read the RTL
+and worked the rates with cycle models of its own. The subsections were rewritten with the fixes
+below and not read again as a whole. RT-1 to RT-5 come from a
 reading of the plan's section on the rectangular derivative before its first
 layout, against the requirements and the derivative's own targets. FG-1 to
 FG-5 come from a reading of the plan's section on the faster grade C0 against
@@ -630,11 +636,115 @@ fail with its own error.
        the pointer's phase, the model kept class path[1:0] = 1 on bank 0
        for 136 groups, more than the LFSR's period of 127.
      - The specification gives the bounds at a fixed pacing gap (7 groups
-       for a class, 5 laps for an entropy index) and says that timed stalls
-       can hold a class longer. Traffic would have to follow the pointer's
-       phase to do so.
+       for a class, 5 descriptors in a row for an entropy index) and says
+       that timed stalls can hold a class longer. Traffic would have to
+       follow the pointer's phase to do so.
      - ``make model`` (``bank_order``); ``make model-mutants`` (``path_tied``
        and ``single_skip`` fail with "class keeps its bank too long")
+   * - R35-1
+     - high
+     - A checked head that would change something cost a decision cycle:
+       with one queue holding only the decided head and another the checked
+       one, no decision was made in the check cycle. With every update
+       changing the mask the reader's model gave 983 probes per 1,000 cycles
+       at ``FILTER_PIPES`` 2, where A0 to B2 give 1,000.
+     - In its check cycle the checked queue is decided when no other queue
+       has a head, and the check is then void, so the unit never leaves a
+       decision cycle idle while a head waits.
+     - ``test=health_rate``; ``make health-rate-b3`` (30 of 30 runs at
+       ``FILTER_PIPES`` 2, 3 and 4)
+   * - R35-2
+     - medium
+     - The specification promised no drop in any order with no condition on
+       how many requests change the mask, and "up to two a cycle", which
+       ``FILTER_PIPES`` 2 never reaches.
+     - *Throughput* states the condition (most requests change nothing) and
+       *Health rules* the rates for each ``FILTER_PIPES`` and the bound of
+       2 / (good_streak_threshold + 1) changes per update.
+     - Documents only
+   * - R35-3
+     - medium
+     - A half split by mask word gains little in walk order: a word is 64
+       consecutive paths, so with one fixed round trip the queue heads sit
+       in one half and only about 3% of requests could be checked (the
+       reader's model of one dead plane).
+     - The check also takes a head in the decided head's word, which the
+       read stage reads in that cycle. In walk order the heads lie in one
+       word or the next, which is in the other half. A 4,096-way bit select
+       of the check's own was laid out too and set aside: about 5,400 more
+       cells, and 54.0% utilization at the floorplan against 52% +- 1.
+     - ``make health-rate-b3``, dead plane with one fixed round trip and
+       random lanes (15 of 15 runs, no drop)
+   * - R35-4
+     - medium
+     - The check stage and the second pick had no timing budget.
+     - The check reads registered inputs only (path, kind, queue, same
+       word) through its half's select, in parallel with the decision's;
+       the second pick adds a six-bit compare after the first. The
+       layout's worst paths lie elsewhere (``runs/b3-layout.rst``).
+     - The sign-off's slack check on B3's layout
+   * - R35-5
+     - medium
+     - Three rules were unstated: the checked queue is not decided or
+       checked again in its check cycle; a decision's change shows in the
+       mask flops from the next cycle; and the order of changes to a word
+       is kept because only decisions change it, not because of one queue
+       per path.
+     - The plan states all three. The RTL asserts that at most one entry
+       leaves a queue a cycle and that the checked and the read-stage
+       requests are for different paths.
+     - Assertions in every bench run
+   * - R35-6
+     - low
+     - The reset of the new state was unstated.
+     - The core reset clears the check stage's valid flag and the marks.
+     - ``test=core_reset``
+   * - R35-7
+     - medium
+     - The plan named no stage for the other fields read by an update, and
+       PACING could give a gap of neither value if its counter read the
+       field every cycle.
+     - The plan names them: loss_shift in the update stage, var_shift and
+       HEALTH in the write stage, each in one cycle; PACING.gap is loaded
+       into the gap count at the issue and only the count is read. A
+       separate reading of every configuration field of B3's RTL found no
+       other field read twice.
+     - ``test=filter_shift_race``; the reading's unit simulation of one
+       filter with FILTER and HEALTH changes at five edges (no mix in
+       32,000 trials with the fix)
+   * - R35-8
+     - low
+     - The specification did not list the mixed shift as an erratum, and its
+       sum can wrap: srtt 16,383 and R = 16,383 with a going from 0 to 1 give
+       8,191.
+     - *Filter arithmetic* lists it, with the wrap, for A0 to B2, pte-rect
+       and C0.
+     - Documents only
+   * - R35-9
+     - medium
+     - The port table gave scan_enable a 50% budget on ``clk`` without
+       saying of which cycle, so it read as 471.5 ps in functional mode,
+       which no sign-off timed.
+     - The table says that the enable is 0 in functional mode and that its
+       budget is a share of the 10 ns shift cycle, as the integration notes
+       give it. The flow still times it at 50% of the core cycle.
+     - B3's sign-off, shift mode
+   * - R35-10
+     - low
+     - The plan left unstated whether the ``axi_clk`` chain's enables are
+       timed, the minimum input delay, and which views carry the arcs.
+     - The plan states them: both shift clocks are related, the minimum is
+       0, and the functional timing models carry the arcs. A0 to C0 still
+       hold the enable constant in sign-off (open).
+     - The shift-mode paths from ``scan_enable`` to both clocks' flops in
+       B3's sign-off (``runs/b3-layout.rst``)
+   * - R35-11
+     - low
+     - ``make health-rate-b2`` did not exist, and B3 had no rate run.
+     - ``make health-rate-b2``, ``health-rate-b3``, ``health-rate-b3-lanes``
+       and ``health-rate-b3-lanes-quiet``, and ``test=health_rate`` in B3's
+       bench.
+     - ``make health-rate-b2`` fails 20 of 20 runs
 
 In the RTL a record write comes two cycles after its read, not three as in
 the case of DR-4. Same-bank events issued 1, 2 and 3 cycles apart still cover

@@ -2,13 +2,15 @@
 Path telemetry engine: hand-off views
 ======================================
 
-The engine goes to chip integration as one hard block, in six grades. Five have an L-shaped
+The engine goes to chip integration as one hard block, in seven grades. Six have an L-shaped
 outline: A0 with a 980 ps core clock, B0 with 943 ps, B1, which is B0 with the loss rule's off
 value (a loss_threshold of 0 turns the loss rule off), B2, which is B1 with lane reads ahead of
-the probe generator on a slot bank that they wait for (design review R-16), and C0, which has
-B1's function at 869 ps (1.15 GHz) in A0's outline with A0's pins. The sixth, pte-rect, has B1's
-function and clocks in a
-rectangle of 207.36 x 151.47 um, for a slot with the scheduler against its east edge. Each
+the probe generator on a slot bank that they wait for (design review R-16), B3, which is B2 with
+a slot-bank order that does not follow the path (design review R-18), a health unit that keeps up
+with one update a cycle and one shift value per filter update, at 943 ps in A0's outline with
+A0's pins, and C0, which has B1's function at 869 ps (1.15 GHz) in A0's outline with A0's pins.
+The seventh, pte-rect, has B1's function and clocks in a rectangle of 207.36 x 151.47 um, for a
+slot with the scheduler against its east edge. Each
 grade's views are made from its own final layout, A0's by ``make views``, B0's by ``make
 views-b0``, B1's by ``make views-b1``, B2's by ``make views-b2``, B3's by ``make views-b3``,
 pte-rect's by ``make views-rect`` and C0's by ``make views-c0``, into ``build/views/a0``,
@@ -30,7 +32,7 @@ scheduler, and pte-rect is a rectangle that the scheduler abuts on the east.
    :widths: 16 42 42
 
    * - Item
-     - A0, B0, B1, B2, C0
+     - A0, B0, B1, B2, B3, C0
      - pte-rect
    * - Outline
      - L in a 220.32 x 220.32 um box, notch of 110.16 um in the northeast corner
@@ -98,9 +100,15 @@ are B1's, so software and the chip's logic take it as B1.
        probes still come back (design review R-18). A0 to B2 take slot banks in an order that
        follows the path's entropy index at full rate, so one dead plane of 16 fills one bank and
        the lanes drop returns of live paths, which the scanner then charges as losses. B3 spreads
-       the dead probes over the four banks and keeps 1,000 probes per 1,000 cycles there.
-       Registers, ports, reset values and every rule software sees are B2's; only the order in
-       which slot numbers are given differs (specification, section *Slot-bank order*)
+       the dead probes over the four banks and keeps 1,000 probes per 1,000 cycles there, with
+       round trips of 40 to 90 cycles over four timeouts; longer round trips and runs fill the
+       pool in every grade, and the rate then falls to that of good returns and timeouts. B3
+       also keeps up with one filter update a cycle at the reset HEALTH values, where the
+       earlier grades' health unit backs up into the lanes once good streaks reach the
+       threshold and drops returns, and each filter update uses one value of
+       FILTER.rtt_shift (specification, sections *Health rules*, *Throughput* and *Filter
+       arithmetic*). Registers, ports, reset values and every rule software sees are B2's; the
+       order in which slot numbers are given differs, and so do outcomes that B2 gets wrong
    * - C0
      - 869 ps
      - the chip runs the engine at 1.15 GHz in A0's slot. It behaves as B1, and its views
@@ -130,13 +138,13 @@ and the scan chain list are B2's own and replace B1's: the models are written fr
 new flops, one each in chains 7, 8 and 10 to 15, which now hold 853 flops. A chip's scan patterns
 must be made again from B2's chain list.
 
-B3 is B2's layout with 60 new cells (13 registers and 47 gates) beside the free list's pointer,
-no cell of B2 moved, and new wire on M1 to M7 only (``runs/b3-eco.rst``). An integrator swaps
-``views/b2`` for ``views/b3`` in the same floorplan: the abstract equals B2's below its first
-line, while the timing models (cell area 10.0 um2 larger), the SDC and the scan chain list are
-B3's own. The chain list has 13 new flops in chains 7, 8 and 10 to 15, which now hold 854 or 855
-flops (852 in the others), and three chains change their inversion. A chip's scan patterns must
-be made again from B3's chain list.
+B3 is a layout of its own in A0's outline, as C0 is: its abstract equals A0's below the first
+line (``make lef-match LEF_MATCH_GRADE=b3``), while its cells, scan chains, timing models and SDC
+are its own. Unlike the other grades' models, B3's carry setup and hold arcs for ``scan_enable``,
+and its shift-mode SDC leaves ``scan_enable`` free with 50% of the 10 ns shift cycle as its
+budget instead of holding it at 1. An integrator swaps ``views/b3`` for ``views/a0`` (or B0's,
+B1's, B2's) in the same floorplan and reads the new models, SDC and chain list. A chip's scan
+patterns must be made again from B3's chain list.
 
 Views
 =====
@@ -202,6 +210,11 @@ Which layout made them:
        release-b2-1.5 (commit 24a8ddc)
      - ``make views-b2`` on that layout; ``rebuilt`` passed in both runs
      - ``make views-check-b2``
+   * - B3
+     - b3-layout (``make b3``, A0's flow on B3's patched RTL, commit d5ada39), built again for
+       release-b3-1.7 (commit 648640d)
+     - ``make views-b3`` on that layout; ``rebuilt`` passed in both runs
+     - ``make views-check-b3``, ``make lef-match LEF_MATCH_GRADE=b3``
    * - pte-rect
      - rect-1 (``make rect``, commit f745e97's scripts), built again for signoff-rect,
        release-rect-1.2 and release-rect-1.3
@@ -346,9 +359,9 @@ Open items
 
 A0, B0, B1, B2, pte-rect and C0 pass their release runs of release 1.6 and the project's own
 checks (``runs/release-1.6.rst``, one ``make signoff SIGNOFF_FLAGS=--release`` of commit
-1c0e578), with the netlist and SPEF sums of release 1.5; B2's record check, release 1.5's miss,
-passed. B3 passes its own release run (release-b3-1.6, commit d7ddeca) and its own checks, so
-all seven grades are signed off, in two runs rather than one. What the views leave as estimates is said above.
+1c0e578), and were not signed off again since. B3 was laid out again from its mended RTL and
+passes its own release run of release 1.7 (release-b3-1.7, commit 648640d, ``runs/release-1.7.rst``)
+and its own checks. What the views leave as estimates is said above.
 Design review R-16 is fixed in B2 and B3 and stays an erratum of A0, B0, B1, pte-rect and C0:
 when the outstanding probes of dead paths fill two of the four slot banks, their receive lanes
 can wait behind the probe generator and drop returns of live paths, which are then charged as
@@ -356,7 +369,14 @@ losses, so the health unit can clear a live path. Design review R-18 is fixed in
 erratum of A0, B0, B1, B2, pte-rect and C0: their bank order follows the path's entropy index at
 full rate, so one dead plane of 16 fills one slot bank, and lanes can then drop returns of live
 paths. A chip whose fabric can lose a plane or spine takes B3. B3 still drops returns when a
-testbench holds the returns of one slot bank, which a network cannot do.
+testbench holds the returns of one slot bank, which a network cannot do. The health unit of A0
+to B2, pte-rect and C0 takes a cycle for every request, so at one return a cycle with spread
+round trips their lanes drop returns of live paths once good streaks reach the restore
+threshold, and a filter update that meets a FILTER write can mix two values of ``rtt_shift``:
+both are errata of those grades, mended in B3. B3 can still drop a few returns when each comes
+back on a lane drawn at random, because a lane waits for its slot bank behind the generator
+(specification, *Throughput*). Only B3's sign-off times ``scan_enable``, and only B3's timing
+models carry its arcs.
 The power rules of the specification (record banks enabled only for work that a user takes, and
 counter clock gates opened only when the counter changes) hold on every grade's netlists in the
 project's own runs. One surviving mutant, a reset corner of the core bridge, is argued not to

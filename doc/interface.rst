@@ -59,7 +59,8 @@ section *Port budgets*. The two resets are asynchronous and have no budget.
      - 1
      - ``clk``
      - 50%
-     - Scan shift. Must be 0 in functional mode.
+     - Scan shift. Must be 0 in functional mode, so its budget is a share of
+       the 10 ns shift cycle.
    * - ``scan_in``
      - in
      - 16
@@ -293,7 +294,9 @@ Descriptor
 Return
 ------
 
-A return carries bits 63:0 of its descriptor, unchanged.
+A return carries bits 63:0 of its descriptor, unchanged. It may be presented
+only after its descriptor was taken, from the cycle after the take on. A copy
+presented earlier is not allowed input: it can be taken as good.
 
 - Bits 63:48 must equal PROBE.engine_id, or the return is foreign.
 - Bits 37:28 (slot), 43:38 (generation) and 11:0 (index and destination) are
@@ -379,7 +382,8 @@ Probe generation
 The generator offers at most one new descriptor every PACING.gap + 1 cycles,
 and only while ``probe_enable`` is 1 and the core is ready. With
 ``descriptor_ready`` high and free slots in three or four slot banks it offers
-exactly one every PACING.gap + 1 cycles. With PACING.gap = 0 and free slots in
+exactly one every PACING.gap + 1 cycles, except that each entropy commit can
+delay one descriptor by a cycle. With PACING.gap = 0 and free slots in
 two banks only it offers at least 3 descriptors in every 5 cycles, and with one
 bank only at least 1 in every 3 cycles. In B2 and B3 these two rates hold while no
 return for a slot in those banks has been presented in the last 272 cycles,
@@ -595,59 +599,83 @@ network, which cannot see the slot. With a bank full there is no step, so the
 three-bank rotation of B2 keeps one take a cycle. The offer, the holds and the
 order of the table above are those of B2, so B3 keeps B2's rates and wait
 bounds. At a fixed pacing gap the bank of one path[1:0] class changes within
-7 groups, and that of one entropy index within 5 laps of the walk. Stalls of
+7 groups, and an entropy index keeps one bank for at most 5 of its
+descriptors in a row. Stalls of
 ``descriptor_ready`` timed to the pointer can hold a class on one bank for
 longer.
 
 The outcomes below were measured at 943 ps with PACING.gap 0 and every live
-probe returning, from the failure on, for two timeouts or four (record *B3
-ECO*). "Fullest bank" is the most dead probes sent within one timeout that a
-bank held. A0 and B0 to B2 share the order, and B2 stands for them.
+probe returning unless a row says otherwise, from the failure on, each over
+ten runs (``make plane-outcomes-b3`` and ``make plane-outcomes-b2``). "Round
+trip" is the time from a live descriptor's take to its return, "run" the time
+from the failure to the end in timeouts, and "fullest bank" the most dead
+probes sent within one timeout that a bank held. A0 and B0 to B2 share the
+order, and B2 stands for them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 28 16 28 28
 
    * - Dead paths (TIMEOUT)
+     - Round trip, run
      - A0 to B2
      - B3
    * - path[3:0] = 3, one plane of 16 (1,000 units)
-     - one bank full of dead probes (fullest 178 to 249), live returns
-       dropped in 4 of 10 runs (9 to 56), 1,000 probes per 1,000 cycles
-     - no drop, 1,000 per 1,000 cycles, fullest 83 to 88 (33% of the
-       dead probes at most)
+     - 40 to 90 cycles, 4
+     - one bank full of dead probes (fullest 183 to 249), live returns
+       dropped in some runs (up to 218), 1,000 probes per 1,000 cycles
+     - no drop, 1,000 per 1,000 cycles, fullest 84 to 88
    * - path[2:0] = 3, one plane of 8 (1,000 units)
-     - two banks full for about 3,000 cycles (R-16's state), about 920 per
-       1,000 cycles, no drop in B2
-     - no drop, 1,000 per 1,000 cycles, fullest 149 to 153
+     - 40 to 90 cycles, 4
+     - two banks near full (fullest 232 to 250, R-16's state), no drop in
+       B2, 882 to 979 per 1,000 cycles
+     - no drop, 971 to 991 per 1,000 cycles, fullest 153 to 158
    * - path[1:0] = 3, one plane of 4 (300 units)
+     - 40 to 90 cycles, 4
      - no drop, 1,000 per 1,000 cycles, fullest 80
-     - no drop, 1,000 per 1,000 cycles, fullest 90
+     - no drop, 1,000 per 1,000 cycles, fullest 90 to 92
+   * - path[1:0] = 3, one plane of 4 (300 units)
+     - 184 cycles, 4 and 20
+     - no drop, 974 and 983 per 1,000 cycles
+     - no drop, 1,000 and 999 per 1,000 cycles
    * - path[1:0] = 3 (1,000 units)
-     - the pool fills as a whole, no drop, 813 to 821 per 1,000 cycles
-     - the pool fills as a whole, no drop, 837 to 843 per 1,000 cycles
+     - 40 to 90 cycles, 4
+     - the pool fills, no drop, 722 to 724 per 1,000 cycles
+     - the pool fills, no drop, 725 to 731 per 1,000 cycles
    * - one destination (1,000 units)
+     - 40 to 90 cycles, 4
      - no drop, 1,000 per 1,000 cycles, fullest 8
      - the same
    * - a random quarter (300 units)
-     - no drop, 1,000 per 1,000 cycles, fullest 92 to 97
-     - no drop, 1,000 per 1,000 cycles, fullest 98 to 99
+     - 40 to 90 cycles, 4
+     - no drop, 1,000 per 1,000 cycles, fullest 93 to 102
+     - no drop, 1,000 per 1,000 cycles, fullest 94 to 105
    * - path[1:0] = 3 and 10% of the other returns lost (300 units)
-     - no drop, 1,000 per 1,000 cycles
-     - the same
+     - 40 to 90 cycles, 4
+     - no drop, 899 to 917 per 1,000 cycles
+     - no drop, 910 to 940 per 1,000 cycles
+   * - path[1:0] = 3 and 10% of the other returns lost (300 units)
+     - 396 cycles, 4 and 20
+     - no drop, 855 to 874 and 815 to 823 per 1,000 cycles
+     - no drop, 858 to 880 and 815 to 824 per 1,000 cycles
 
-While the pool is full the generator takes each slot as it is freed, so its rate
-is the rate of good returns and timeouts (635 per 1,000 cycles with a quarter
-dead at TIMEOUT 1,500 units), in every grade.
+The scanner may charge a dead probe up to 21,568 cycles after its timeout, so
+dead probes and live round trips together can fill the pool of 1,024 slots.
+While the pool is full the generator takes each slot as it is freed, so its
+rate falls to the rate of good returns and timeouts, in every grade: the rows
+above below 1,000, and 635 per 1,000 cycles with a quarter dead at TIMEOUT
+1,500 units.
 
 In B3 no slot bank holds more than half of the dead probes sent within the
 last timeout while 128 or more of a set of paths are outstanding, and the
 testbench checks this for the planes above. A testbench that holds the returns
 of one slot bank, which a network cannot do, still brings that bank to full
-with the other three free. B3 drops returns there as B2 does: with TIMEOUT 300
-units, over four timeouts, about 500 with every other probe coming back, about
-150 with 90%, 0 to 42 with 85% and none with 80% or fewer, where the full pool
-already holds the rate below 910 per 1,000 cycles.
+with the other three free. B3 drops returns there as B2 does. With TIMEOUT 300
+units, the other probes' round trips spread over 50 to 300 cycles and a run of
+four timeouts, B3 dropped 1 to 30 returns with 80% of the other probes coming
+back and 0 to 5 with 75%, and none in the runs with 74% and 70%: for these
+round trips it drops none up to 74% (B2 dropped 3 to 15, 0 to 4, 0 to 7 and 0
+to 8).
 
 The order leaves the other rules alone. The generator's write is never
 delayed and never meets its own read, because a written bank is never
@@ -683,6 +711,13 @@ Loss::
 
 The srtt sum never exceeds 16,383, so it needs no saturation. With c = 0, a
 loss sets loss to 255 and a good return sets it to 0.
+
+An update takes one value of each field. In A0 to B2, pte-rect and C0 an
+update that meets a FILTER write (or an AXI reset, which sets rtt_shift to 3)
+can shift R by the old a and srtt by the new one, an erratum of those grades:
+srtt 22 and R = 504 with a going from 0 to 7 give 526, where 504 and 25 are
+legal, and the sum can wrap, as srtt 16,383 and R = 16,383 with a going from 0
+to 1 give 8,191.
 
 Health rules
 ============
@@ -724,6 +759,22 @@ applies one request a cycle in the order it takes them:
 
 A destination therefore always has at least one path up.
 
+The unit takes one request a cycle from the filters' queues in turn. In A0 to
+B2, pte-rect and C0 every request takes such a cycle, so the unit's rate
+equals the event rate of one update a cycle, with nothing to spare (an erratum
+of those grades, section *Throughput*). In B3 the unit also checks the head of
+one more queue each cycle, and drops it if it would change nothing: a restore
+of a path that is up or a clear of one that is down, with no decision on the
+same path under way. A dropped request has the outcome that the rules above
+give it. So in B3 requests that change nothing go at up to 1.5 a cycle with
+FILTER_PIPES 2 and up to 2 with 3 or 4, and the unit never decides less often
+than A0 to B2's. Requests that change the mask or are refused still take a
+cycle each: with every update changing the mask, as with every path lost and
+returned in turn at a good_streak_threshold of 1, the rate is one a cycle
+again, with nothing to spare. A path needs good_streak_threshold + 1 updates
+or more between two clears, so at most 2 / (good_streak_threshold + 1) of the
+updates change the mask.
+
 Registers
 =========
 
@@ -756,7 +807,8 @@ only, and the counters by ``rst_n`` only.
      - RO
      - [0] core ready (initialization and quiet period over), [1]
        initializing, [2] quiet period. All three are 0 while the core is in
-       reset.
+       reset. A read returns the state at one cycle between the read request
+       and its response.
      - 0
    * - 0x00C
      - PROBE
@@ -824,9 +876,13 @@ only, and the counters by ``rst_n`` only.
      -
 
 Reads of ENTROPY_DATA0 and ENTROPY_DATA1 return the registers, not the table.
-An access to ENTROPY_DATA1 (write), RECORD_DATA, a counter or COUNTER_CLEAR
-is an access to the core, and its response waits while the core is in reset
-or initializing.
+Four kinds of access go to the core: a write of ENTROPY_DATA1 and a write of 1
+to COUNTER_CLEAR[0], each with a nonzero write strobe, and reads of
+RECORD_DATA and of the counters. Their responses wait while the core is in
+reset or initializing, unless the core answered before the reset came
+(section *Resets at the ports*). Every other access is answered without waiting,
+including writes with a zero strobe, a write of 0 to COUNTER_CLEAR, writes to
+read-only registers and a read of COUNTER_CLEAR.
 
 .. list-table::
    :header-rows: 1
@@ -935,7 +991,8 @@ Throughput
    * - ``probes_per_kcycle``
      - 1,000
      - ``descriptor_ready`` high, PACING.gap = 0 and free slots in three or
-       four slot banks
+       four slot banks, except that each entropy commit can delay one
+       descriptor by a cycle
    * - ``filtered_per_kcycle``
      - at least 999
      - one return per cycle offered over the four lanes, spread over the
@@ -952,8 +1009,28 @@ Throughput
 
 The workload run (``test=workload``) prints both figures as ``FIGURE
 probes_per_kcycle N`` and ``FIGURE filtered_per_kcycle N``. The pool of 1,024
-slots limits the probe rate to 1,024 per round trip. A burst beyond the
-lossless one drops returns, and each drop is counted in ``returns_dropped``.
+slots limits the probe rate to 1,024 per round trip.
+
+Returns offered at up to one a cycle over the four lanes, spread over the slot
+banks and the record banks, are not dropped, in any order of arrival. Only a
+burst beyond the lossless one drops returns, and each drop is counted in
+``returns_dropped``. Every figure of the table holds for every FILTER_PIPES
+from 2 to 4. A lane reads the slot entries of its returns in order, and on a
+slot bank the generator goes first, so returns that crowd one lane while its
+banks are busy count as a burst on that lane: at one return a cycle with round
+trips drawn from 1 to 400 cycles and each return on a lane drawn at random,
+B3 dropped up to 7 of about 37,000 returns in 3 of 10 runs, and up to 2 in 2
+of 10 with no health request at all (``make health-rate-b3-lanes`` and
+``health-rate-b3-lanes-quiet``), an open item.
+
+In B3 this holds while most health requests change nothing, as at the reset
+HEALTH values. Where most updates change the mask, as with every path lost
+and returned in turn at a good_streak_threshold of 1 or 2, the health unit
+decides one request a cycle with nothing to spare (section *Health rules*),
+and a cluster of such updates can back up to the lanes. In A0 to B2, pte-rect
+and C0 the health unit takes a cycle for every request, so once good streaks
+reach the threshold, returns at one a cycle with spread round trips are
+dropped, more with FILTER_PIPES 2: an erratum of those grades.
 
 Power rules
 ===========
@@ -1055,7 +1132,9 @@ Resets at the ports
 ===================
 
 A reset reaches the logic at the third rising edge of its own clock after its
-pin falls, and releases it at the third rising edge after its pin rises. At
+pin falls: that edge is the first that resets the logic. It releases the logic
+at the third rising edge after its pin rises, the first edge that does not
+reset it. At
 power-up the outputs of each clock domain are undefined until its reset, held
 low from the start, has reached the logic in this way.
 Minimum lengths and the reasons for them are in the specification, section
@@ -1098,8 +1177,13 @@ After a core reset:
   after the reset is offered is taken.
 - Probing resumes if ``probe_enable`` is 1. The sequence number and the walk
   restart at 0, every slot starts at generation 1, and every record is zero.
-- An AXI access to the core that was waiting, or in flight when the reset
-  came, completes after initialization and acts on the state after the reset.
+- The reset comes when it reaches the logic. An AXI access to the core that
+  the core had not answered by then completes after initialization and acts on
+  the state after the reset. One that the core had answered completes with
+  that answer, and its response can come in the first two cycles of the
+  reset. So a counter read or a COUNTER_CLEAR write whose handshake came one or
+  two cycles before the pin fell may complete as before the reset, and the
+  read then returns the count from before the reset.
 
 After an AXI reset:
 

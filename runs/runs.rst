@@ -678,3 +678,69 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - 0
      - 50,838 (60 added)
      - commit d7ddeca; see runs/release-1.6.rst
+   * - health-rate-first, filter-shift-first
+     - B3's new bench runs on release 1.6's B3 RTL: ``health_rate`` 20 of 20 runs failed (12 to 158
+       live returns dropped; with ``FILTER_PIPES`` 2 and a dead plane 3 or 4 live paths cleared),
+       ``filter_shift_race`` read srtt 1,005 where 983 or 29 are legal
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL only
+     - commit 0dd04d2 (branch merged in a8fb242); runs/b3-layout.rst
+   * - signoff-b3-partial
+     - B3's first form of the health mend laid out by A0's flow, then ``--only
+       slack,electrical,clocks,sdc,constrained,exceptions`` with ``scan_enable`` free in shift
+       mode: 6 passed, 68,964 timed endpoints; the design review then found R35-1 to R35-11
+     - +54.4
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 41,362 after synthesis
+     - working tree before commit 4324c95, with that form's patch; runs/b3-layout.rst
+   * - b3-bit-select
+     - the second form (a 4,096-way bit select for the check), laid out by A0's flow: own
+       equivalence passed, the targets check failed on utilization at the floorplan (54.0%
+       against 52% +- 1)
+     - +34.3 (flow)
+     - 0
+     - not kept
+     - 0
+     - 0
+     - 46,835 after synthesis
+     - commit 97d8b2d; replaced in d5ada39
+   * - b3-layout
+     - the kept form laid out by A0's flow (``make b3``, 3 min 15 s): 0 router violations, targets
+       passed (51.9% at the floorplan), abstract equal to A0's
+     - +51.5 (flow)
+     - 0
+     - not kept
+     - 0
+     - 0
+     - 41,308 after synthesis, 49,255 placed
+     - commit d5ada39; runs/b3-layout.rst
+   * - signoff-b3-record3, signoff-b3-crossings
+     - whole sign-off of B3 with ``--record``: 28 passed, ``crossings`` failed on 3,962 functional
+       crossings that shift mode met with the scan enable free; with the shift clocks related and
+       the resets listed for shift mode, ``--only crossings`` passed 6 of 6
+     - +56.1
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 41,290 (sign-off's count)
+     - commit e84a817 (record), f19f9b9 (crossings); runs/b3-layout.rst
+   * - health-rate-b3, health-rate-b2, health-rate-b3-lanes, health-rate-b3-lanes-quiet,
+       plane-failure-b3, plane-outcomes-b3, plane-outcomes-b2
+     - the probes on the kept form: 0 of 30 failed, 20 of 20 failed on B2, 3 of 10 and 2 of 10
+       failed with random lanes (slot-bank waits, with or without health requests), 10 of 10
+       passed; every dead-plane row without a drop on B3
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL only
+     - commits d5ada39 and 648640d; runs/b3-layout.rst
