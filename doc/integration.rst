@@ -201,12 +201,44 @@ Power
   the bumps to the cells. The chip's drop up to the bumps adds to it and must
   come out of the chip's own share.
 
-The block draws 117.2 mW at TT (0.7 V), about 167 mA a net, on the
-functional workload (``test=workload``, mode ``func``). The sign-off measured
-it in run ``signoff-4`` on the routed A0 layout. The macros take 104.4 mW of
-it. For each macro the sign-off adds its Liberty internal and leakage power to
-the specification's figure of 3.0 mW for each ``fakeram_256x64``, 2.0 mW for
-each ``fakeram7_256x34`` and 1.5 mW for each ``fakeregfile_64x64``.
+The block draws at TT (0.7 V) on the functional workload (``test=workload``, mode ``func``), as
+the sign-off measured it on the released layouts, with the static drop from the bumps to the
+cells in the same runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Grade (run)
+     - Power (mW)
+     - In macros (mW)
+     - Static drop, VDD / VSS
+   * - A0 at 980 ps (release-a0-1.6)
+     - 117.6
+     - 104.4
+     - 1.87% / 1.82%
+   * - B0, B1 and B2 at 943 ps (release-b0-1.6, release-b1-1.6, release-b2-1.6)
+     - 120.2
+     - 106.5
+     - 1.91% / 1.87%
+   * - B3 at 943 ps (release-b3-1.7)
+     - 119.7
+     - 106.4
+     - 1.91% / 1.87%
+   * - pte-rect at 943 ps (release-rect-1.6)
+     - 120.1
+     - 106.4
+     - 2.24% / 1.54%
+   * - C0 at 869 ps (release-c0-1.6)
+     - 125.6
+     - 111.3
+     - 1.98% / 2.00%
+
+A0's 117.6 mW is about 168 mA a net. For each macro the sign-off adds its Liberty internal and
+leakage power to the specification's figure of 3.0 mW for each ``fakeram_256x64``, 2.0 mW for
+each ``fakeram7_256x34`` and 1.5 mW for each ``fakeregfile_64x64``. The parts below come from run
+``signoff-4`` on an earlier A0 layout, which drew 117.2 mW; the released layouts were not broken
+down again.
 
 .. list-table::
    :header-rows: 1
@@ -227,17 +259,10 @@ each ``fakeram7_256x34`` and 1.5 mW for each ``fakeregfile_64x64``.
    * - total
      - 117.2
 
-The figure is an estimate. The macros have typical views only, and the
-activity comes from a simulation without cell delays, so glitch power is left
-out. In the same run the static drop was 2.47% on VDD and 2.82% on VSS.
-
-pte-rect draws 120.1 mW at TT on the same workload at 943 ps, 106.4 mW of it
-in the macros, and its static drop is 2.24% on VDD and 1.54% on VSS (run
-``signoff-rect``).
+The figures are estimates. The macros have typical views only, and the activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 C0 has A0's outline, pins, straps and bumps, so everything above for the L
-holds for it unchanged. It draws 125.6 mW at TT on the same workload at
-869 ps (1.15 GHz), 111.3 mW of it in the macros, about 179 mA a net, and its
-static drop is 1.98% on VDD and 2.00% on VSS (run ``signoff-c0``). The chip
-feeds it at 1.15 GHz on ``clk`` and 575 MHz on ``axi_clk``, with the port
-budgets as shares of those periods.
+holds for it unchanged, and so does B3. C0's 125.6 mW is about 179 mA a net.
+The chip feeds C0 at 1.15 GHz on ``clk`` and 575 MHz on ``axi_clk``, with the
+port budgets as shares of those periods.

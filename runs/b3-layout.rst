@@ -120,9 +120,9 @@ Layout
 ``make b3`` runs A0's flow with B3's patched RTL at 943 ps (``flow/b3.mk``): 3 minutes 15 s on
 8 threads to GDS. 41,308 cells after synthesis, 41,436 after scan insertion (51.9% of the L
 core at the floorplan), 49,255 placed and routed (54.4%, spares included), SLVT 13.3%, 0 router
-violations, 37 spare islands of 518 gates. The clock tree: 12,853 ``clk`` sinks at 307 to 339 ps
-(skew 31.8 ps), 273 ``axi_clk`` sinks (skew 7.7 ps), the 18 macro clocks within -8.0 to +9.7 ps
-of the ``clk`` mean. The abstract equals A0's below its first line (``make lef-match
+violations, 37 spare islands of 518 gates. The clock tree: 12,854 ``clk`` sinks at 278.2 to
+335.3 ps (skew 57.0 ps, every sink within the 47.1 ps window of the mean), 273 ``axi_clk`` sinks
+(skew 5.1 ps), the 18 macros' clock pins within -9.4 to -0.4 ps of the ``clk`` mean. The abstract equals A0's below its first line (``make lef-match
 LEF_MATCH_GRADE=b3``). The worst setup path into the health unit keeps +100.4 ps at SS (a queue's
 read pointer, through the check's drop).
 

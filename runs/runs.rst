@@ -744,3 +744,35 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - not run
      - RTL only
      - commits d5ada39 and 648640d; runs/b3-layout.rst
+   * - signoff-b2-scan
+     - the sign-off's ``slack`` alone on B2's layout as ``make b2`` builds it from release 1.6's
+       scripts, with a copy of ``signoff/b2.toml``, not committed, whose shift mode leaves
+       ``scan_enable`` free: passed
+     - +10.4
+     - 0
+     - +12.6 (FF)
+     - 0
+     - not run
+     - 50,778
+     - working tree of commit 955d7ee with the copy; README, Open
+   * - power-rules-b3-gates
+     - the power rules bench on B3's synthesized and final netlists of the kept layout, 36 runs
+       each (four-state start and two random flop starts): 0 failed on each
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 41,290 and 49,255
+     - development build of commit 648640d; runs/release-1.7.rst
+   * - release-b3-1.7
+     - B3's release run from a clean build in a fresh clone beside the lock: SIGNOFF PASS pte-b3,
+       30 passed; own checks passed (equivalence, scan shift, four-state, targets, abstract
+       against A0's); netlist, DEF and SPEF equal to the development build's
+     - +56.1
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 49,255
+     - commit 648640d; see runs/release-1.7.rst
