@@ -915,3 +915,22 @@ both netlists of every grade, so the checks hold on all of them (runs
 power-rules-netlists and power-rules-faults, record *Power rules*). The
 sign-off counts that testbench for coverage and mutants but not at a
 release, and its gate simulation runs only the design's own testbench.
+
+Fixed order of the health queues
+--------------------------------
+
+Mutant 95 of B3's draw sticks the condition of the health unit's round robin
+at 0 in the logic of ``next_queue``, so the round robin never moves and the
+filters' queues are decided and checked in a fixed order, queue 0 first. The
+unit still decides one request a cycle whenever a queue has a head, drops the
+same kinds of request, and applies the requests of each path in order, so
+every outcome that the specification gives is kept. It changes only which
+filter's request goes first. The specification leaves the order of requests
+from different filters free and bounds no request's wait. A queue that is
+never first waits only while the queues ahead of it have a head in every
+cycle, which needs one filter to take a request in every cycle, that is every
+update on that filter's banks; with updates spread over the record banks, as
+the rates of *Throughput* assume, each queue gets about a quarter of them and
+empties between them. No port is known to show the mutant, and no test was
+found that does within the specification's traffic; this is argued, not
+proved, and the mutant is listed as a survivor of B3.
