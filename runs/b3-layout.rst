@@ -96,6 +96,10 @@ Probes beside the sign-off, five runs each (seeds 1 to 3 from the zero start, st
      - passes: B3's bench on B2's RTL fails both new runs
      - 5 (``health_rate``); srtt 1,005 (``filter_shift_race``)
 
+The whole bench list of B3 also ran at ``FILTER_PIPES`` 2 and 3 on the same copy of the bench
+(``HEALTH_RATE_RUNS`` set to the twelve runs, run b3-list-pipes): 0 of 120 runs failed, and
+``test=workload`` gave 1000 probes and 1000 filtered per 1,000 cycles in each.
+
 The drops with random lanes are not the health unit's: they come as often with no health request
 at all. A copy of the bench that watched the lanes showed each dropping lane with 15 or 16
 returns queued, its read of the slot table refused in most of the cycles before, and 0 to 2 of

@@ -776,3 +776,24 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - 0
      - 49,255
      - commit 648640d; see runs/release-1.7.rst
+   * - b3-list-pipes
+     - B3's twelve bench runs on a copy of the bench that passes ``FILTER_PIPES`` to the design,
+       at 2 and 3, three seeds from the zero start and two random starts each: 0 of 120 failed;
+       ``test=workload`` 1000 probes and 1000 filtered per 1,000 cycles in every run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL only
+     - commit dc9921a (``tests/health_rate_probe.sh`` with ``HEALTH_RATE_RUNS`` set to the list)
+   * - ci-1.7
+     - ``.ci/run`` in a fresh clone beside the lock with an empty HOME and an empty build folder:
+       10 of 10 steps passed in 19 min 46 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - commit 1ad4cd7
