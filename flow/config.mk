@@ -11,7 +11,7 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export NUM_CORES ?= 8
 
 # The enable stays free in layout, so that it gets a buffer tree and the shift paths get hold repair.
-# Sign-off holds it by case analysis in each mode.
+# Sign-off holds it by case analysis in each mode, but for B3's shift mode, which times it.
 export SCAN_ENABLE_FREE = 1
 
 # LIBRARIES
