@@ -1134,9 +1134,8 @@ Resets at the ports
 A reset reaches the logic at the third rising edge of its own clock after its
 pin falls: that edge is the first that resets the logic. It releases the logic
 at the third rising edge after its pin rises, the first edge that does not
-reset it. At
-power-up the outputs of each clock domain are undefined until its reset, held
-low from the start, has reached the logic in this way.
+reset it. At power-up the outputs of each clock domain are undefined until its
+reset, held low from the start, has reached the logic in this way.
 Minimum lengths and the reasons for them are in the specification, section
 *Resets*.
 
