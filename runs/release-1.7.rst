@@ -7,7 +7,11 @@ keeps up with one filter update a cycle, each filter update takes one value of F
 and its sign-off times ``scan_enable`` in shift mode (``runs/b3-layout.rst``). A0, B0, B1, B2,
 pte-rect and C0 keep release 1.6's RTL, layouts and release runs (``runs/release-1.6.rst``); the
 health unit's rate and the mixed shift are errata of theirs, and none of them was signed off
-again here.
+again here. The files that they share with B3 and that changed (``constraints/shift.sdc``,
+``flow/views.tcl``, ``tools/views.mk``, ``flow/config.mk``'s comment) leave them as they were:
+A0's and B2's text views, built again at commit 1a84ca2 on the development build (``make views``,
+``make views-b2``), equal the committed ones byte for byte, and A0's flow run again from the
+floorplan gave the same final DEF.
 
 The release run
 ===============
