@@ -10,7 +10,8 @@ const
   OUTSTANDING_MAX: 4;
   GAP_MAX: 4;               -- stands for every pacing gap from 4 up
   PASS_LIMIT: 16;
-  PASS_REACHED: 10;         -- longest run that the checker finds
+  PASS_REACHED: 13;         -- longest run that the checker finds
+  LANE_PASSES: 8;           -- descriptors after its take for which a bank is left to the lanes
   CLASS_LIMIT: 7;           -- groups, from the LFSR's longest runs
   INDEX_LIMIT: 5;           -- longest run that the checker finds
 
@@ -49,6 +50,7 @@ var
   candidate: candidate_t;
   held: boolean;
   passed: 0..PASS_LIMIT+1;
+  lane_passes: 0..LANE_PASSES;   -- descriptors to other banks since its last take
 
   -- GENERATOR
   stage1: take_t;
@@ -164,29 +166,49 @@ end;
 -- An urgent read of bank 0 restarts the count. The scanner can come back to one bank every 19
 -- cycles, and if the generator stalls in between and takes three descriptors a turn, the read
 -- meets the pointer at bank 0 on every turn, so no bound holds across urgent reads.
+--
+-- A lane may ask for any bank in any cycle. Bank 0 is left to the lanes while one asks for it
+-- and fewer than LANE_PASSES descriptors have gone to other banks since its last take; banks 1
+-- to 3 are left to the lanes as the checker likes. The design does this only while no holds are
+-- made, and the checker may take that to be always, which only adds behaviour.
 procedure fairness_clock(issue: boolean; ready: boolean; others: others_t; step: step_t;
-                         urgent: boolean);
+                         urgent: boolean; asked: boolean; others_asked: others_t);
 var
   busy: boolean;
   offer: array[bank_t] of boolean;
+  offer_clear: array[bank_t] of boolean;
   any_offer: boolean;
+  any_clear: boolean;
   chosen: bank_t;
   take: boolean;
 begin
   -- offer and choice
   busy := urgent | (entry_write.valid & entry_write.watched);
   any_offer := false;
+  any_clear := false;
   for bank: bank_t do
     if bank = 0 then
       offer[bank] := candidate = READY & !busy & !held;
+      offer_clear[bank] := offer[bank] & !(asked & lane_passes < LANE_PASSES);
     else
       offer[bank] := other_offer(others, bank);
+      offer_clear[bank] := offer[bank] & !other_offer(others_asked, bank);
     end;
     if offer[bank] then
       any_offer := true;
     end;
+    if offer_clear[bank] then
+      any_clear := true;
+    end;
   end;
-  chosen := first_offered(offer);
+  if any_clear then
+    chosen := first_offered(offer_clear);
+    if offer[0] & !offer_clear[0] & chosen != 0 then
+      cover "bank 0 left to a lane" true;
+    end;
+  else
+    chosen := first_offered(offer);
+  end;
   take := issue & any_offer & outstanding() < OUTSTANDING_MAX;
 
   if take then
@@ -197,6 +219,11 @@ begin
 
   -- count of descriptors passing bank 0
   if take then
+    if chosen = 0 then
+      lane_passes := 0;
+    elsif lane_passes < LANE_PASSES then
+      lane_passes := lane_passes + 1;
+    end;
     if chosen = 0 | candidate = FULL then
       passed := 0;
     elsif passed <= PASS_LIMIT then
@@ -337,6 +364,7 @@ ruleset start_part: part_t; start_bank: bank_t; start_gap: gap_t do
     candidate := READY;
     held := false;
     passed := 0;
+    lane_passes := 0;
     clear_take(stage1);
     clear_take(stage2);
     undefine queue;
@@ -356,6 +384,7 @@ ruleset start_part: part_t; start_bank: bank_t; start_gap: gap_t do
       undefine candidate;
       undefine held;
       undefine passed;
+      undefine lane_passes;
     end;
   end;
 end;
@@ -364,12 +393,13 @@ end;
 -- The generator takes a slot or not in any cycle, as pacing, the entropy window and
 -- probe_enable allow, and the descriptor port takes the oldest descriptor whenever ready is
 -- high. Its entry is written in the next cycle.
-ruleset issue: boolean; ready: boolean; others: others_t; step: step_t; urgent: boolean do
+ruleset issue: boolean; ready: boolean; others: others_t; step: step_t; urgent: boolean;
+        asked: boolean; others_asked: others_t do
   rule "fairness clock edge"
     part = FAIRNESS & (!ready | queue_count > 0)
   ==>
   begin
-    fairness_clock(issue, ready, others, step, urgent);
+    fairness_clock(issue, ready, others, step, urgent, asked, others_asked);
   end;
 end;
 

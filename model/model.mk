@@ -52,7 +52,7 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.verifier
 # shortest and the error found first is always the same.
 MODEL_MUTANTS := short_window long_window pending_freed send_at_write \
   read_wins forward_by_address variation_from_image window_idle_only generator_first \
-  path_tied skip_every_take single_skip
+  path_tied skip_every_take single_skip lanes_always_first
 MODEL_MUTANT_DIR = $(MODEL_DIR)/mutants
 
 short_window_SOURCE = slot_protocol
@@ -105,6 +105,10 @@ skip_every_take_ERROR = bank with a free slot passed over too long
 single_skip_SOURCE = bank_order
 single_skip_SED = -e 's/^    step := lfsr % 4;$$/    step := lfsr % 2;/'
 single_skip_ERROR = class keeps its bank too long
+
+lanes_always_first_SOURCE = bank_order
+lanes_always_first_SED = -e 's/^  LANE_PASSES: 8; /  LANE_PASSES: 32;/'
+lanes_always_first_ERROR = bank with a free slot passed over too long
 
 define model_mutant
 $(MODEL_MUTANT_DIR)/$(1).m: model/$$($(1)_SOURCE).m

@@ -1,6 +1,14 @@
 --- a/rtl/slot_free_list.sv
 +++ b/rtl/slot_free_list.sv
-@@ -111,6 +111,39 @@
+@@ -5,6 +5,7 @@
+ 
+   input  logic [3:0]      bank_busy,            // banks the generator may not read this cycle
+   input  logic [3:0]      lane_hold,            // banks held for waiting lane reads this cycle
++  input  logic [3:0]      lane_asks,            // banks that a lane reads or waits for this cycle
+   output logic            hold_enable,          // at most two banks free now or in the last 16 cycles
+   output logic            allocate_valid,
+   output logic [9:0]      allocate_slot,
+@@ -111,20 +112,84 @@
  
    assign hold_enable = few_free_banks | (hold_count != 4'd0);
  
@@ -37,10 +45,57 @@
 +    end
 +  end
 +
++  // BANKS LEFT TO THE LANES
++  // While no holds are made, the turn passes over a bank that a lane asks for if another bank is
++  // offered. A bank is left to the lanes only until eight descriptors have gone to other banks
++  // since its last take, which keeps the bound on passing over a bank with free slots.
++  logic [3:0][3:0] pass_count;
++  logic [3:0]      lane_first;
++
++  always_ff @(posedge clk) begin
++    for (int bank = 0; bank < 4; bank++) begin
++      if (reset) begin
++        pass_count[bank] <= 4'd0;
++      end else if (allocate_take) begin
++        if (chosen_bank == 2'(bank)) begin
++          pass_count[bank] <= 4'd0;
++        end else if (!pass_count[bank][3]) begin
++          pass_count[bank] <= pass_count[bank] + 4'd1;
++        end
++      end
++    end
++  end
++
++  always_comb begin
++    for (int bank = 0; bank < 4; bank++) begin
++      lane_first[bank] = lane_asks[bank] & ~pass_count[bank][3] & ~hold_enable;
++    end
++  end
++
    // BANK ROTATION
    logic [1:0] next_bank;
++  logic [3:0] offer_any;
++  logic [3:0] offer_clear;
    logic [3:0] offer;
-@@ -140,7 +173,7 @@
+   logic [1:0] chosen_bank;
+ 
+   always_comb begin
+-    offer = candidate_valid & ~lane_hold & ~bank_busy;
++    offer_any = candidate_valid & ~lane_hold & ~bank_busy;
++    offer_clear = offer_any & ~lane_first;
++    offer = (|offer_clear) ? offer_clear : offer_any;
+     chosen_bank = next_bank;
+     for (int step = 3; step >= 0; step--) begin
+       if (offer[2'(next_bank + 2'(step))]) chosen_bank = 2'(next_bank + 2'(step));
+     end
+   end
+ 
+-  assign allocate_valid = |offer;
++  assign allocate_valid = |offer_any;
+   assign allocate_slot = {candidate_word[chosen_bank], chosen_bank};
+ 
+   always_ff @(posedge clk) begin
+@@ -140,7 +205,7 @@
          end
        end
        if (allocate_take) begin
@@ -263,3 +318,131 @@
    assign srtt_new = update_loss ? srtt_old : srtt_good;
  
    // distance from the old average
+--- a/rtl/slot_table.sv
++++ b/rtl/slot_table.sv
+@@ -18,6 +18,9 @@
+ 
+   input  logic [3:0]       lane_read_valid,
+   input  logic [3:0][9:0]  lane_read_slot,
++  input  logic [3:0]       lane_read_bank_valid,  // lane_read_valid and slot[1:0], from registers
++  input  logic [3:0][1:0]  lane_read_bank,
++  output logic [3:0]       lane_asks,             // banks that a lane reads or waits for
+   output logic [3:0]       lane_read_grant,
+   output logic [3:0][33:0] lane_read_data,
+ 
+@@ -98,6 +101,14 @@
+     end
+   end
+ 
++  // LANE ASKS
++  always_comb begin
++    lane_asks = '0;
++    for (int lane = 0; lane < 4; lane++) begin
++      if (lane_read_bank_valid[lane]) lane_asks[lane_read_bank[lane]] = 1'b1;
++    end
++  end
++
+   // LANE HOLDS
+   // A bank that a lane asked for while it was written or read by the urgent scanner is kept from
+   // the generator in the next cycle. A lane refused by the generator's own read needs no hold,
+--- a/rtl/match_lane.sv
++++ b/rtl/match_lane.sv
+@@ -15,6 +15,8 @@
+   output logic [9:0]  read_slot,
+   input  logic        read_grant,
+   input  logic [33:0] read_data,               // two cycles after the grant
++  output logic        read_bank_valid,         // read_valid and read_slot[1:0], from registers
++  output logic [1:0]  read_bank,
+ 
+   output logic        free_request_valid,
+   output logic [9:0]  free_request_slot,
+@@ -223,9 +225,43 @@
+     end
+   end
+ 
++  // BANK OF THE NEXT READ
++  // Registers that hold read_valid and read_slot[1:0] of the coming cycle, so that the free list
++  // can see which bank each lane asks for early in the cycle.
++  logic [4:0] write_next;
++  logic [2:0] reserved_kept;
++  logic       bank_valid_stay;
++  logic       bank_valid_move;
++  logic [1:0] bank_stay;
++  logic [1:0] bank_move;
++
++  always_comb begin
++    write_next = write_pointer + {4'd0, push};
++    reserved_kept = reserved - {2'd0, stale} - {2'd0, event_pop};
++    bank_valid_stay = request_pointer != write_next && reserved_kept != EVENT_PLACES;
++    bank_valid_move = request_pointer + 5'd1 != write_next && reserved_kept + 3'd1 != EVENT_PLACES;
++    bank_stay = (request_pointer == write_pointer) ? arrival_entry[1:0] : queue_entry[request_pointer[3:0]][1:0];
++    bank_move = (request_pointer + 5'd1 == write_pointer) ? arrival_entry[1:0]
++                                                          : queue_entry[request_pointer[3:0] + 4'd1][1:0];
++  end
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      read_bank_valid <= 1'b0;
++    end else begin
++      read_bank_valid <= read_taken ? bank_valid_move : bank_valid_stay;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    read_bank <= read_taken ? bank_move : bank_stay;
++  end
++
+   // RULES
+   reserved_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0) reserved <= EVENT_PLACES);
+   event_queue_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0) !good || !event_kept[4]);
+   queue_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0) (write_pointer - retire_pointer) <= 5'd16);
++  read_bank_is_read: assert property (@(posedge clk) disable iff (reset !== 1'b0)
++    read_bank_valid == read_valid && (!read_valid || read_bank == read_slot[1:0]));
+ 
+ endmodule
+--- a/rtl/pte.sv
++++ b/rtl/pte.sv
+@@ -224,6 +224,7 @@
+   logic [3:0]  generator_bank_busy;
+   logic        hold_enable;
+   logic [3:0]  lane_hold;
++  logic [3:0]  lane_asks;
+   logic        entropy_read_valid;
+   logic [11:0] entropy_read_path;
+   logic        entropy_read_ready;
+@@ -281,6 +282,7 @@
+     .reset              (reset),
+     .bank_busy          (generator_bank_busy),
+     .lane_hold          (lane_hold),
++    .lane_asks          (lane_asks),
+     .hold_enable        (hold_enable),
+     .allocate_valid     (allocate_valid),
+     .allocate_slot      (allocate_slot),
+@@ -293,6 +295,8 @@
+ 
+   logic [3:0]       lane_read_valid;
+   logic [3:0][9:0]  lane_read_slot;
++  logic [3:0]       lane_read_bank_valid;
++  logic [3:0][1:0]  lane_read_bank;
+   logic [3:0]       lane_read_grant;
+   logic [3:0][33:0] lane_read_data;
+   logic             scanner_read_valid;
+@@ -316,6 +320,9 @@
+     .lane_hold                 (lane_hold),
+     .lane_read_valid           (lane_read_valid),
+     .lane_read_slot            (lane_read_slot),
++    .lane_read_bank_valid      (lane_read_bank_valid),
++    .lane_read_bank            (lane_read_bank),
++    .lane_asks                 (lane_asks),
+     .lane_read_grant           (lane_read_grant),
+     .lane_read_data            (lane_read_data),
+     .scanner_read_valid        (scanner_read_valid),
+@@ -355,6 +362,8 @@
+       .return_data        (return_data[lane]),
+       .read_valid         (lane_read_valid[lane]),
+       .read_slot          (lane_read_slot[lane]),
++      .read_bank_valid    (lane_read_bank_valid[lane]),
++      .read_bank          (lane_read_bank[lane]),
+       .read_grant         (lane_read_grant[lane]),
+       .read_data          (lane_read_data[lane]),
+       .free_request_valid (free_request_valid[lane]),
