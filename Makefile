@@ -240,23 +240,25 @@ plane-outcomes-b2: $(B2_SOURCE_DIR)/patched $(B3_SOURCE_DIR)/patched
 # plane of 16 with random lanes over 60,000 cycles, each in five runs over traffic seeds and starts. It prints
 # each run's verdict, returns dropped, filtered rate, timeouts against dead probes and clears, and fails when any
 # run fails. HEALTH_RATE_PIPES picks other sizes. health-rate-b3-lanes runs the field case, every path up with
-# random lanes, where lanes also wait for busy slot banks; health-rate-b3-lanes-quiet runs it with HEALTH's
-# good streak threshold at 15, so that no health request is made. health-rate-b2 runs the default cases on B2's
-# RTL, which stands for the grades before B3.
-HEALTH_RATE_LANES = +test=health_rate +rate_lane_random=1
-.PHONY: health-rate-b3 health-rate-b3-lanes health-rate-b3-lanes-quiet health-rate-b2
+# each return on a lane drawn at random, with the reset HEALTH values and with a good streak threshold of 15
+# (no health request), at twelve traffic seeds from the zero start. health-rate-b2 and health-rate-b2-lanes run
+# the same cases on B2's RTL, which stands for the grades before B3.
+HEALTH_RATE_LANES = +test=health_rate +rate_lane_random=1; +test=health_rate +rate_lane_random=1 +rate_quiet=1
+HEALTH_RATE_LANE_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12
+.PHONY: health-rate-b3 health-rate-b3-lanes health-rate-b2 health-rate-b2-lanes
 health-rate-b3: $(B3_SOURCE_DIR)/patched
 	tests/health_rate_probe.sh build/bench-period/health-rate-b3 designs/b3.json
 
 health-rate-b3-lanes: $(B3_SOURCE_DIR)/patched
-	HEALTH_RATE_RUNS="$(HEALTH_RATE_LANES)" tests/health_rate_probe.sh build/bench-period/health-rate-b3-lanes designs/b3.json
-
-health-rate-b3-lanes-quiet: $(B3_SOURCE_DIR)/patched
-	HEALTH_RATE_RUNS="$(HEALTH_RATE_LANES) +rate_quiet=1" \
-		tests/health_rate_probe.sh build/bench-period/health-rate-b3-lanes-quiet designs/b3.json
+	HEALTH_RATE_RUNS="$(HEALTH_RATE_LANES)" HEALTH_RATE_SEEDS="$(HEALTH_RATE_LANE_SEEDS)" HEALTH_RATE_STARTS= \
+		tests/health_rate_probe.sh build/bench-period/health-rate-b3-lanes designs/b3.json
 
 health-rate-b2: $(B2_SOURCE_DIR)/patched $(B3_SOURCE_DIR)/patched
 	BENCH_RTL_DIR=build/b2/source/rtl tests/health_rate_probe.sh build/bench-period/health-rate-b2 designs/b3.json
+
+health-rate-b2-lanes: $(B2_SOURCE_DIR)/patched $(B3_SOURCE_DIR)/patched
+	BENCH_RTL_DIR=build/b2/source/rtl HEALTH_RATE_RUNS="$(HEALTH_RATE_LANES)" HEALTH_RATE_SEEDS="$(HEALTH_RATE_LANE_SEEDS)" \
+		HEALTH_RATE_STARTS= tests/health_rate_probe.sh build/bench-period/health-rate-b2-lanes designs/b3.json
 
 # B1 SOURCE
 # B1 is B0 with the loss rule's off value. Its RTL and bench are the frozen ones with the patches

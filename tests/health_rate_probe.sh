@@ -43,18 +43,21 @@ PYTHON
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
 # RUNS
-# Both cases at each FILTER_PIPES: traffic seeds 1 to 3 from the zero start, and starts 1 and 2 with seeds 4 and 5.
+# Every case at each FILTER_PIPES: traffic seeds 1 to 3 from the zero start, and starts 1 and 2 with seeds 4 and 5.
+# HEALTH_RATE_SEEDS and HEALTH_RATE_STARTS (random starts, each with seed start + 3) name others.
 export BENCH_DESIGN=$out/design.json BENCH_TB_DIR=$out/copy/tb BENCH_JOBS=${BENCH_JOBS:-4}
+seeds=${HEALTH_RATE_SEEDS:-1 2 3}
+starts=${HEALTH_RATE_STARTS-1 2}
 expected=0
 for pipes in $pipes_list; do
     export BENCH_PARAMETERS="FILTER_PIPES=$pipes"
-    PERIOD_NS=$period STARTS=0 BENCH_SEEDS="1 2 3" tools/bench_period.sh "$out/pipes$pipes/zero" \
+    PERIOD_NS=$period STARTS=0 BENCH_SEEDS="$seeds" tools/bench_period.sh "$out/pipes$pipes/zero" \
         > "$out/pipes$pipes-zero.log" 2>&1
-    for start in 1 2; do
+    for start in $starts; do
         PERIOD_NS=$period STARTS=$start BENCH_SEEDS=$((start + 3)) tools/bench_period.sh "$out/pipes$pipes/random$start" \
             > "$out/pipes$pipes-random$start.log" 2>&1
     done
-    expected=$((expected + 5 * $(echo "$runs" | tr ';' '\n' | grep -c .)))
+    expected=$((expected + ($(echo $seeds | wc -w) + $(echo $starts | wc -w)) * $(echo "$runs" | tr ';' '\n' | grep -c .)))
 done
 
 # TABLE

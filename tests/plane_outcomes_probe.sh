@@ -5,6 +5,8 @@
 # grade's own RTL. One line a row: the dead set, TIMEOUT, round trip and run length that the row holds for,
 # then the range over its runs of the returns dropped, the fullest bank and the probes per 1,000 cycles,
 # and the runs that met the plane rules. A row whose runs cannot all be read fails the probe.
+# PLANE_OUTCOMES_ROWS, a regular expression, picks rows by name. The held bank's rows return each
+# probe on a lane drawn at random.
 set -u
 [ $# -eq 2 ] || { echo "usage: $0 OUT_DIR DESIGN"; exit 2; }
 out=$1
@@ -27,10 +29,11 @@ plane4_t300_rt184|+plane_bits=2 +plane_timeout=300 +plane_timeouts=4 +plane_dela
 plane4_loss10_t300_rt396|+plane_bits=2 +plane_loss=10 +plane_timeout=300 +plane_timeouts=4 +plane_delay_min=396 +plane_delay_max=396
 plane4_t300_rt184_x20|+plane_bits=2 +plane_timeout=300 +plane_timeouts=20 +plane_delay_min=184 +plane_delay_max=184
 plane4_loss10_t300_rt396_x20|+plane_bits=2 +plane_loss=10 +plane_timeout=300 +plane_timeouts=20 +plane_delay_min=396 +plane_delay_max=396
-held_bank_back80|+plane_dead=bank +plane_loss=20 +plane_timeout=300 +plane_timeouts=4 +plane_delay_min=50 +plane_delay_max=300
-held_bank_back75|+plane_dead=bank +plane_loss=25 +plane_timeout=300 +plane_timeouts=4 +plane_delay_min=50 +plane_delay_max=300
-held_bank_back74|+plane_dead=bank +plane_loss=26 +plane_timeout=300 +plane_timeouts=4 +plane_delay_min=50 +plane_delay_max=300
-held_bank_back70|+plane_dead=bank +plane_loss=30 +plane_timeout=300 +plane_timeouts=4 +plane_delay_min=50 +plane_delay_max=300
+held_bank_back90|+plane_dead=bank +plane_loss=10 +plane_timeout=300 +plane_timeouts=4 +plane_delay_min=50 +plane_delay_max=300 +plane_lane_random=1
+held_bank_back85|+plane_dead=bank +plane_loss=15 +plane_timeout=300 +plane_timeouts=4 +plane_delay_min=50 +plane_delay_max=300 +plane_lane_random=1
+held_bank_back80|+plane_dead=bank +plane_loss=20 +plane_timeout=300 +plane_timeouts=4 +plane_delay_min=50 +plane_delay_max=300 +plane_lane_random=1
+held_bank_back75|+plane_dead=bank +plane_loss=25 +plane_timeout=300 +plane_timeouts=4 +plane_delay_min=50 +plane_delay_max=300 +plane_lane_random=1
+held_bank_back70|+plane_dead=bank +plane_loss=30 +plane_timeout=300 +plane_timeouts=4 +plane_delay_min=50 +plane_delay_max=300 +plane_lane_random=1
 ROWS
 )
 
@@ -38,6 +41,7 @@ status=0
 printf '%-26s %-11s %-11s %-11s %-9s %s\n' row dropped fullest per_kcycle rules_met plusargs > "$out/table.txt"
 while IFS='|' read -r name plusargs; do
     [ -n "$name" ] || continue
+    [[ "$name" =~ ${PLANE_OUTCOMES_ROWS:-.} ]] || continue
     PLANE_FAILURE_PLUSARGS="$plusargs" tests/plane_failure_probe.sh "$out/$name" "$design" > "$out/$name.log" 2>&1
     table=$out/$name/table.txt
     if [ ! -f "$table" ] || [ "$(tail -n +2 "$table" | wc -l)" -ne 10 ]; then
