@@ -169,8 +169,9 @@ end;
 --
 -- A lane may ask for any bank in any cycle. Bank 0 is left to the lanes while one asks for it
 -- and fewer than LANE_PASSES descriptors have gone to other banks since its last take; banks 1
--- to 3 are left to the lanes as the checker likes. The design does this only while no holds are
--- made, and the checker may take that to be always, which only adds behaviour.
+-- to 3 are left to the lanes as the checker likes. The design does this only once every bank
+-- has shown free slots for 16 cycles; the checker may take that to be always, which only adds
+-- behaviour.
 procedure fairness_clock(issue: boolean; ready: boolean; others: others_t; step: step_t;
                          urgent: boolean; asked: boolean; others_asked: others_t);
 var

@@ -8,7 +8,7 @@
    output logic            hold_enable,          // at most two banks free now or in the last 16 cycles
    output logic            allocate_valid,
    output logic [9:0]      allocate_slot,
-@@ -111,20 +112,84 @@
+@@ -111,20 +112,86 @@
  
    assign hold_enable = few_free_banks | (hold_count != 4'd0);
  
@@ -46,9 +46,11 @@
 +  end
 +
 +  // BANKS LEFT TO THE LANES
-+  // While no holds are made, the turn passes over a bank that a lane asks for if another bank is
-+  // offered. A bank is left to the lanes only until eight descriptors have gone to other banks
-+  // since its last take, which keeps the bound on passing over a bank with free slots.
++  // Once every bank has shown free slots for 16 cycles, as for the step, the turn passes over a
++  // bank that a lane reads if another bank is offered. With a bank full that would break the
++  // three-bank rotation, as a step would. A bank is left to the lanes only until eight
++  // descriptors have gone to other banks since its last take, which keeps the bound on passing
++  // over a bank with free slots.
 +  logic [3:0][3:0] pass_count;
 +  logic [3:0]      lane_first;
 +
@@ -68,7 +70,7 @@
 +
 +  always_comb begin
 +    for (int bank = 0; bank < 4; bank++) begin
-+      lane_first[bank] = lane_asks[bank] & ~pass_count[bank][3] & ~hold_enable;
++      lane_first[bank] = lane_asks[bank] & ~pass_count[bank][3] & (settle_count == 4'd0);
 +    end
 +  end
 +
@@ -95,7 +97,7 @@
    assign allocate_slot = {candidate_word[chosen_bank], chosen_bank};
  
    always_ff @(posedge clk) begin
-@@ -140,7 +205,7 @@
+@@ -140,7 +207,7 @@
          end
        end
        if (allocate_take) begin
