@@ -9,7 +9,19 @@
    int       seed;
    bit       trace;
    int       bench_errors;
-@@ -239,14 +241,16 @@
+@@ -144,6 +146,11 @@
+     return random_state[31:0] ^ random_state[63:32];
+   endfunction
+ 
++  function automatic void reseed(int value);
++    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(value) * 64'hBF58_476D_1CE4_E5B9);
++    void'(random32());
++  endfunction
++
+   function automatic int random_range(int low, int high);
+     if (high <= low) return low;
+     return low + int'(random32() % unsigned'(high - low + 1));
+@@ -239,14 +246,16 @@
    int  foreign_percent = 0;
    int  corrupt_percent = 0;
    bit  hold_all = 0;
@@ -28,7 +40,7 @@
    bit  bitmap_background = 0;
    int  bitmap_background_percent = 30;
    bit  record_probe_cycles = 0;
-@@ -310,7 +314,7 @@
+@@ -310,7 +319,7 @@
  
      if (hold_all || held_slot_banks[descriptor[29:28]] ||
          (hold_rule == 2 && (path[2:0] == 3'd5 || path[2:0] == 3'd6)) || (hold_rule == 3 && path[2:0] == 3'd5) ||
@@ -37,7 +49,7 @@
        item.due = cycle;
        item.data = echo;
        item.epoch = model.epoch;
-@@ -367,6 +371,7 @@
+@@ -367,6 +376,7 @@
      case (ready_mode)
        0: descriptor_ready <= 1;
        1: descriptor_ready <= descriptor_ready ? !chance(ready_dip_percent) : 1'b1;
@@ -45,7 +57,7 @@
        default: descriptor_ready <= ready_forced;
      endcase
    end
-@@ -1063,6 +1068,8 @@
+@@ -1063,6 +1073,8 @@
          if (lane_queue[l][i].due < cycle + 2 + i * spacing) lane_queue[l][i].due = cycle + 2 + i * spacing;
    endfunction
  
@@ -54,7 +66,7 @@
    // Stops probing, delivers every planned return and waits until every probe has been charged
    task automatic quiesce(string label);
      bit [31:0] updated;
-@@ -1079,7 +1086,8 @@
+@@ -1079,7 +1091,8 @@
      while (queued_returns() != 0 && cycle - start < 100000) @(posedge clk);
      if (queued_returns() != 0) fail($sformatf("%s: returns still queued", label));
      wait_cycles(64);
@@ -64,7 +76,7 @@
      start = cycle;
      forever begin
        read_counter(RECORDS_UPDATED, updated);
-@@ -1172,7 +1180,7 @@
+@@ -1172,7 +1185,7 @@
      axi_abort = 0;
    endtask
  
@@ -73,7 +85,7 @@
      rst_n = 0;
      axi_rst_n = 0;
      wait_cycles(12);
-@@ -1190,6 +1198,10 @@
+@@ -1190,6 +1203,10 @@
      update_quiet_bound();
      expect_register(ID_ADDRESS, ID_VALUE, 32'hffffffff, "identity");
      write_register(TIMEOUT, timeout_units);
@@ -84,7 +96,7 @@
      wait_core_ready("start");
    endtask
  
-@@ -1405,6 +1417,126 @@
+@@ -1405,6 +1422,126 @@
      axi_skew = 0;
    endtask
  
@@ -211,7 +223,7 @@
    // SLOT RACES
    function automatic void release_held_banks(bit [3:0] banks, int spacing);
      longint due;
-@@ -1458,6 +1590,105 @@
+@@ -1458,6 +1595,105 @@
      release_held_banks(~full_banks, 2);
    endtask
  
@@ -317,7 +329,7 @@
    task automatic test_slot_races();
      longint start;
      int seen_full;
-@@ -1557,9 +1788,19 @@
+@@ -1557,9 +1793,19 @@
        fail($sformatf("full_bank_skipped: %0d probes in %0d cycles with slot bank 0 full, expected one every cycle",
                       descriptors_in_window, cycle - start));
  
@@ -337,7 +349,7 @@
      write_register(CONTROL, 0);
      begin
        bit [31:0] dropped;
-@@ -1908,6 +2149,9 @@
+@@ -1908,6 +2154,9 @@
      end
  
      lane_wait_bound();
@@ -347,7 +359,7 @@
    endtask
  
    // One lane floods record bank 0 at one return a cycle, twice what a run on one bank takes, while the
-@@ -2481,7 +2725,8 @@
+@@ -2481,7 +2730,8 @@
      while (cycle < expiry - 2000) wait_cycles(expiry - 2000 - cycle < 10000 ? expiry - 2000 - cycle : 10000);
      read_counter(TIMEOUTS, value);
      if (value != 0) fail($sformatf("largest_timeout_charged: %0d timeouts before the dead probe expired", value));
@@ -357,7 +369,7 @@
      read_counter(TIMEOUTS, value);
      if (value != 1)
        fail($sformatf("largest_timeout_charged: %0d timeouts %0d cycles after the dead probe expired, expected 1", value,
-@@ -2542,6 +2787,648 @@
+@@ -2542,6 +2792,668 @@
      return_percent = 100;
    endtask
  
@@ -597,17 +609,26 @@
 +  // HEALTH RATE
 +  // One return a cycle once every path's good streak has passed the restore threshold, so that every good
 +  // return asks the health unit for a restore that changes nothing. By default every probe comes back on its
-+  // path's own lane 1 to 400 cycles after it was taken. +rate_lane_random=1 puts each return on a random lane,
-+  // as in the field case; a lane then also waits for busy slot banks, and may drop returns with or without
-+  // health requests (Throughput). +rate_plane=N kills every path of entropy index N and brings
-+  // every other probe back after one fixed round trip (+rate_round_trip, else 60 to 250 cycles drawn from the
-+  // seed). +rate_cycles sets the cycles of traffic, of which the last ones from RATE_SETTLE on are judged. The
-+  // filtered rate is judged only with every path up. With a dead plane the scanner charges the dead probes in
-+  // batches, so a window of fixed length sees up to two fewer events per 1,000 cycles with nothing dropped.
++  // path's own lane 1 to 400 cycles after it was taken, with TIMEOUT 1,000 units and returns_dropped read every
++  // 5,000 to 10,000 cycles. test=lane_rate brings each probe back on a lane drawn at random instead, so that
++  // returns for busy slot banks can crowd one lane, with TIMEOUT 400 units and returns_dropped read every
++  // 10,000 cycles. A lane meets such a crowd only now and then, so lane_rate runs LANE_RATE_CYCLES cycles of
++  // traffic. No return may be dropped in either test.
++  // Plusargs set each part alone: +rate_lane_random=1, +rate_timeout (units), +rate_read_period (cycles) and
++  // +rate_cycles, of which the cycles from RATE_SETTLE on are judged for the filtered rate. +rate_quiet=1 sets
++  // a good streak threshold of 15, so that no good return asks for a restore. +rate_seed draws the traffic
++  // from a seed of its own, apart from a test before it in the same run. +rate_plane=N kills every path of
++  // entropy index N and brings every other probe back after one fixed round trip (+rate_round_trip, else 60
++  // to 250 cycles drawn from the seed). The filtered rate is judged only with every path up. With a dead
++  // plane the scanner charges the dead probes in batches, so a window of fixed length sees up to two fewer
++  // events per 1,000 cycles with nothing dropped.
 +  localparam int RATE_TIMEOUT = 1000;                  // units
 +  localparam int RATE_SETTLE = 4 * 4096 + 400;         // every path has had four good returns
 +  localparam int RATE_WINDOW = 20000;
 +  localparam int RATE_SETTLE_EVERY = 1000;             // cycles between two settles of the model
++  localparam int LANE_RATE_TIMEOUT = 400;              // units
++  localparam int LANE_RATE_CYCLES = 200000;
++  localparam int LANE_RATE_READ_PERIOD = 10000;        // cycles between two reads of returns_dropped
 +
 +  // Counter read whose count stands for the cycle halfway between request and response
 +  task automatic read_counter_at(int index, output bit [31:0] value, output longint at);
@@ -642,24 +663,34 @@
 +    string     traffic_text;
 +    int        lane_choice;
 +    int        quiet;
++    int        timeout;
++    int        read_period;
++    int        rate_seed;
++    bit        lanes;
 +
++    lanes = test_name == "lane_rate";
++    if ($value$plusargs("rate_seed=%d", rate_seed)) reseed(rate_seed);
 +    plane = -1;
 +    round_trip = 0;
-+    traffic = RATE_SETTLE + RATE_WINDOW;
-+    lane_choice = 0;
++    traffic = lanes ? LANE_RATE_CYCLES : RATE_SETTLE + RATE_WINDOW;
++    lane_choice = lanes;
 +    quiet = 0;
++    timeout = lanes ? LANE_RATE_TIMEOUT : RATE_TIMEOUT;
++    read_period = lanes ? LANE_RATE_READ_PERIOD : 0;
 +    void'($value$plusargs("rate_lane_random=%d", lane_choice));
 +    void'($value$plusargs("rate_quiet=%d", quiet));
 +    void'($value$plusargs("rate_plane=%d", plane));
 +    if (plane >= 0) round_trip = random_range(60, 250);
 +    void'($value$plusargs("rate_round_trip=%d", round_trip));
 +    void'($value$plusargs("rate_cycles=%d", traffic));
++    void'($value$plusargs("rate_timeout=%d", timeout));
++    void'($value$plusargs("rate_read_period=%d", read_period));
 +    if (plane > 15 || traffic < RATE_SETTLE + 1000)
 +      fail($sformatf("health_rate: no case for plane %0d and %0d cycles of traffic", plane, traffic));
 +    watchdog_cycles = cycle + traffic + 150000;
 +
 +    // every entropy word is written during the quiet period, before probing starts
-+    release_resets(RATE_TIMEOUT);
++    release_resets(timeout);
 +    program_entropy_range(0, 256);
 +    wait_core_ready("start");
 +    // +rate_quiet=1: a good streak threshold of 15 never restores, so no good return makes a request
@@ -675,6 +706,7 @@
 +    traffic_text = plane >= 0 ? $sformatf("entropy index %0d dead, round trip %0d cycles", plane, round_trip)
 +                              : "every path up, round trips of 1 to 400 cycles";
 +    traffic_text = {traffic_text, lane_random ? ", random lanes" : ", own lanes", quiet != 0 ? ", no restore" : ""};
++    if (timeout != RATE_TIMEOUT) traffic_text = {traffic_text, $sformatf(", TIMEOUT %0d", timeout)};
 +    bitmap_background = 1;
 +    bitmap_background_percent = 30;
 +    enable_probes(0);
@@ -685,7 +717,7 @@
 +    window_open = 0;
 +    early_read = 0;
 +    early_dropped = 0;
-+    next_read = start + random_range(5000, 10000);
++    next_read = start + (read_period > 0 ? read_period : random_range(5000, 10000));
 +    next_settle = start + RATE_SETTLE_EVERY;
 +    updated_start = 0;
 +    while (cycle < window_end) begin
@@ -708,7 +740,7 @@
 +      if (cycle >= next_read) begin
 +        read_counter(RETURNS_DROPPED, dropped);
 +        note($sformatf("health_rate: +%0d cycles, %0d returns dropped", cycle - start, dropped));
-+        next_read = cycle + random_range(5000, 10000);
++        next_read = read_period > 0 ? next_read + read_period : cycle + random_range(5000, 10000);
 +      end
 +    end
 +    read_counter_at(RECORDS_UPDATED, updated_end, window_end);
@@ -949,7 +981,7 @@
 +      "backpressure": test_backpressure();
 +      "random": test_random();
 +      "plane_failure": test_plane_failure();
-+      "health_rate": test_health_rate();
++      "health_rate", "lane_rate": test_health_rate();
 +      "filter_shift_race": test_filter_shift_race();
 +      default: fail($sformatf("unknown test %s", name));
 +    endcase
@@ -1006,7 +1038,17 @@
    // ===================================================================================================
    // RUN
    // ===================================================================================================
-@@ -2567,25 +3454,16 @@
+@@ -2553,8 +3465,7 @@
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+     trace = $test$plusargs("trace");
+-    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+-    void'(random32());
++    reseed(seed);
+     model = new();
+     for (int l = 0; l < 4; l++) begin
+       return_valid[l] = 0;
+@@ -2567,25 +3478,16 @@
      for (int p = 0; p < 4096; p++) dead_path[p] = 0;
      watchdog_cycles = test_name == "workload" ? 250000 : 200000;
  
