@@ -65,9 +65,9 @@
       "+test=same_bank",
       "+test=core_reset +then=axi_phase",
       "+test=axi_reset",
-      "+test=both_resets +seed=3",
+      "+test=both_resets +seed=3 +then=lane_rate +rate_seed=3",
       "+test=backpressure",
-      "+test=random +seed=1",
+      "+test=random +seed=1 +then=lane_rate +rate_quiet=1 +rate_seed=34",
       "+test=health_rate",
       "+test=filter_shift_race"
     ]
