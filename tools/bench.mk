@@ -8,7 +8,7 @@ STARTS ?= 1 2 3
 BENCH_TAG ?= $(basename $(notdir $(BENCH_DESIGN)))
 BENCH_PERIOD_OUT = $(BENCH_PROJECT)/build/bench-period/$(BENCH_TAG)-$(PERIOD_NS)
 
-.PHONY: bench-period rtt-saturates-fault lane-hold-fault bank-order-fault health-rate-fault
+.PHONY: bench-period rtt-saturates-fault lane-hold-fault bank-order-fault health-rate-fault lane-rate-fault
 
 # BENCH AT ANY PERIOD
 # Every run of BENCH_DESIGN's bench at PERIOD_NS from each of STARTS. It fails if any run does not
@@ -77,3 +77,22 @@ health-rate-fault:
 	grep -q '^FAIL start 0 test=filter_shift_race ' $(HEALTH_RATE_FAULT)/summary.txt
 	grep -m 1 -o 'BENCH FAIL.*health_rate: [0-9]* returns of live paths dropped.*' $(HEALTH_RATE_FAULT)/start0/test=health_rate.log
 	grep -m 1 -o 'BENCH FAIL.*filter_shift_race.*' $(HEALTH_RATE_FAULT)/start0/test=filter_shift_race.log
+
+# LANE READS AT ONE RETURN A CYCLE
+# B3's bench on a copy of B3's RTL whose free list never leaves a bank to the lanes, as in release 1.7.
+# Both lane_rate runs must fail on it, each with returns of live paths dropped.
+LANE_RATE_FAULT = $(BENCH_PROJECT)/build/bench-period/lane-rate-fault
+
+lane-rate-fault:
+	$(MAKE) -C $(BENCH_PROJECT) --no-print-directory b3-source
+	rm -rf $(LANE_RATE_FAULT)
+	mkdir -p $(LANE_RATE_FAULT)
+	cp -r $(BENCH_PROJECT)/build/b3/source/rtl $(LANE_RATE_FAULT)/
+	sed -i 's/^\(      lane_first\[bank\] = \).*;$$/\11'"'"'b0;/' $(LANE_RATE_FAULT)/rtl/slot_free_list.sv
+	grep -q "^      lane_first\[bank\] = 1'b0;$$" $(LANE_RATE_FAULT)/rtl/slot_free_list.sv
+	! ( cd $(BENCH_PROJECT) && BENCH_DESIGN=designs/b3.json BENCH_RTL_DIR=$(LANE_RATE_FAULT)/rtl PERIOD_NS=0.943 STARTS=0 \
+		BENCH_RUNS='then=lane_rate' $(BENCH_TOOLS)/bench_period.sh $(LANE_RATE_FAULT)/run )
+	test $$(grep -c '^FAIL start 0 .*then=lane_rate' $(LANE_RATE_FAULT)/run/summary.txt) -eq 2
+	for log in $(LANE_RATE_FAULT)/run/start0/*then=lane_rate*.log; do \
+		grep -m 1 -o 'BENCH FAIL.*lane_rate: health_rate: [0-9]* returns of live paths dropped.*' "$$log" || exit 1; \
+	done
