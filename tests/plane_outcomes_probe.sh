@@ -34,6 +34,8 @@ held_bank_back85|+plane_dead=bank +plane_loss=15 +plane_timeout=300 +plane_timeo
 held_bank_back80|+plane_dead=bank +plane_loss=20 +plane_timeout=300 +plane_timeouts=4 +plane_delay_min=50 +plane_delay_max=300 +plane_lane_random=1
 held_bank_back75|+plane_dead=bank +plane_loss=25 +plane_timeout=300 +plane_timeouts=4 +plane_delay_min=50 +plane_delay_max=300 +plane_lane_random=1
 held_bank_back70|+plane_dead=bank +plane_loss=30 +plane_timeout=300 +plane_timeouts=4 +plane_delay_min=50 +plane_delay_max=300 +plane_lane_random=1
+held_bank_back65|+plane_dead=bank +plane_loss=35 +plane_timeout=300 +plane_timeouts=4 +plane_delay_min=50 +plane_delay_max=300 +plane_lane_random=1
+held_bank_back60|+plane_dead=bank +plane_loss=40 +plane_timeout=300 +plane_timeouts=4 +plane_delay_min=50 +plane_delay_max=300 +plane_lane_random=1
 ROWS
 )
 
