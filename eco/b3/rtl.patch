@@ -4,7 +4,7 @@
  
    input  logic [3:0]      bank_busy,            // banks the generator may not read this cycle
    input  logic [3:0]      lane_hold,            // banks held for waiting lane reads this cycle
-+  input  logic [3:0]      lane_asks,            // banks that a lane reads or waits for this cycle
++  input  logic [3:0]      lane_asks,            // banks that a lane with four or more returns waiting reads
    output logic            hold_enable,          // at most two banks free now or in the last 16 cycles
    output logic            allocate_valid,
    output logic [9:0]      allocate_slot,
@@ -47,10 +47,10 @@
 +
 +  // BANKS LEFT TO THE LANES
 +  // Once every bank has shown free slots for 16 cycles, as for the step, the turn passes over a
-+  // bank that a lane reads if another bank is offered. With a bank full that would break the
-+  // three-bank rotation, as a step would. A bank is left to the lanes only until eight
-+  // descriptors have gone to other banks since its last take, which keeps the bound on passing
-+  // over a bank with free slots.
++  // bank that a lane with four or more returns waiting reads, if another bank is offered. With a
++  // bank full that would break the three-bank rotation, as a step would. A bank is left to the
++  // lanes only until eight descriptors have gone to other banks since its last take, which keeps
++  // the bound on passing over a bank with free slots.
 +  logic [3:0][3:0] pass_count;
 +  logic [3:0]      lane_first;
 +
@@ -322,17 +322,18 @@
    // distance from the old average
 --- a/rtl/slot_table.sv
 +++ b/rtl/slot_table.sv
-@@ -18,6 +18,9 @@
+@@ -18,6 +18,10 @@
  
    input  logic [3:0]       lane_read_valid,
    input  logic [3:0][9:0]  lane_read_slot,
 +  input  logic [3:0]       lane_read_bank_valid,  // lane_read_valid and slot[1:0], from registers
 +  input  logic [3:0][1:0]  lane_read_bank,
-+  output logic [3:0]       lane_asks,             // banks that a lane reads or waits for
++  input  logic [3:0]       lane_read_backlog,     // four or more returns wait, from registers
++  output logic [3:0]       lane_asks,             // banks that a lane with a backlog reads
    output logic [3:0]       lane_read_grant,
    output logic [3:0][33:0] lane_read_data,
  
-@@ -98,6 +101,14 @@
+@@ -98,6 +102,14 @@
      end
    end
  
@@ -340,7 +341,7 @@
 +  always_comb begin
 +    lane_asks = '0;
 +    for (int lane = 0; lane < 4; lane++) begin
-+      if (lane_read_bank_valid[lane]) lane_asks[lane_read_bank[lane]] = 1'b1;
++      if (lane_read_bank_valid[lane] && lane_read_backlog[lane]) lane_asks[lane_read_bank[lane]] = 1'b1;
 +    end
 +  end
 +
@@ -349,22 +350,25 @@
    // the generator in the next cycle. A lane refused by the generator's own read needs no hold,
 --- a/rtl/match_lane.sv
 +++ b/rtl/match_lane.sv
-@@ -15,6 +15,8 @@
+@@ -15,6 +15,9 @@
    output logic [9:0]  read_slot,
    input  logic        read_grant,
    input  logic [33:0] read_data,               // two cycles after the grant
 +  output logic        read_bank_valid,         // read_valid and read_slot[1:0], from registers
 +  output logic [1:0]  read_bank,
++  output logic        read_backlog,            // from a register: four or more returns wait for their reads
  
    output logic        free_request_valid,
    output logic [9:0]  free_request_slot,
-@@ -223,9 +225,43 @@
+@@ -223,9 +226,55 @@
      end
    end
  
 +  // BANK OF THE NEXT READ
-+  // Registers that hold read_valid and read_slot[1:0] of the coming cycle, so that the free list
-+  // can see which bank each lane asks for early in the cycle.
++  // Registers that hold read_valid, read_slot[1:0] and the backlog of the coming cycle, so that
++  // the free list sees early in the cycle which bank a lane that falls behind reads.
++  localparam logic [4:0] BACKLOG = 5'd4;
++
 +  logic [4:0] write_next;
 +  logic [2:0] reserved_kept;
 +  logic       bank_valid_stay;
@@ -394,12 +398,22 @@
 +    read_bank <= read_taken ? bank_move : bank_stay;
 +  end
 +
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      read_backlog <= 1'b0;
++    end else begin
++      read_backlog <= write_next - request_pointer - {4'd0, read_taken} >= BACKLOG;
++    end
++  end
++
    // RULES
    reserved_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0) reserved <= EVENT_PLACES);
    event_queue_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0) !good || !event_kept[4]);
    queue_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0) (write_pointer - retire_pointer) <= 5'd16);
 +  read_bank_is_read: assert property (@(posedge clk) disable iff (reset !== 1'b0)
 +    read_bank_valid == read_valid && (!read_valid || read_bank == read_slot[1:0]));
++  read_backlog_is_backlog: assert property (@(posedge clk) disable iff (reset !== 1'b0)
++    read_backlog == (write_pointer - request_pointer >= BACKLOG));
  
  endmodule
 --- a/rtl/pte.sv
@@ -420,31 +434,34 @@
      .hold_enable        (hold_enable),
      .allocate_valid     (allocate_valid),
      .allocate_slot      (allocate_slot),
-@@ -293,6 +295,8 @@
+@@ -293,6 +295,9 @@
  
    logic [3:0]       lane_read_valid;
    logic [3:0][9:0]  lane_read_slot;
 +  logic [3:0]       lane_read_bank_valid;
 +  logic [3:0][1:0]  lane_read_bank;
++  logic [3:0]       lane_read_backlog;
    logic [3:0]       lane_read_grant;
    logic [3:0][33:0] lane_read_data;
    logic             scanner_read_valid;
-@@ -316,6 +320,9 @@
+@@ -316,6 +321,10 @@
      .lane_hold                 (lane_hold),
      .lane_read_valid           (lane_read_valid),
      .lane_read_slot            (lane_read_slot),
 +    .lane_read_bank_valid      (lane_read_bank_valid),
 +    .lane_read_bank            (lane_read_bank),
++    .lane_read_backlog         (lane_read_backlog),
 +    .lane_asks                 (lane_asks),
      .lane_read_grant           (lane_read_grant),
      .lane_read_data            (lane_read_data),
      .scanner_read_valid        (scanner_read_valid),
-@@ -355,6 +362,8 @@
+@@ -355,6 +364,9 @@
        .return_data        (return_data[lane]),
        .read_valid         (lane_read_valid[lane]),
        .read_slot          (lane_read_slot[lane]),
 +      .read_bank_valid    (lane_read_bank_valid[lane]),
 +      .read_bank          (lane_read_bank[lane]),
++      .read_backlog       (lane_read_backlog[lane]),
        .read_grant         (lane_read_grant[lane]),
        .read_data          (lane_read_data[lane]),
        .free_request_valid (free_request_valid[lane]),
