@@ -168,12 +168,13 @@ end;
 -- meets the pointer at bank 0 on every turn, so no bound holds across urgent reads.
 --
 -- A lane may ask for any bank in any cycle. Bank 0 is left to the lanes while one asks for it
--- and fewer than LANE_PASSES descriptors have gone to other banks since its last take; banks 1
--- to 3 are left to the lanes as the checker likes. The design does this only once every bank
--- has shown free slots for 16 cycles; the checker may take that to be always, which only adds
--- behaviour.
+-- and fewer than LANE_PASSES descriptors have gone to other banks since its last take. Lanes
+-- asking for banks 1 to 3 only narrow the choice among them, which the free offers of those
+-- banks already cover. The design leaves banks only to lanes with four or more returns waiting
+-- and only once every bank has shown free slots for 16 cycles; the checker may take both to hold
+-- always, which only adds behaviour.
 procedure fairness_clock(issue: boolean; ready: boolean; others: others_t; step: step_t;
-                         urgent: boolean; asked: boolean; others_asked: others_t);
+                         urgent: boolean; asked: boolean);
 var
   busy: boolean;
   offer: array[bank_t] of boolean;
@@ -193,7 +194,7 @@ begin
       offer_clear[bank] := offer[bank] & !(asked & lane_passes < LANE_PASSES);
     else
       offer[bank] := other_offer(others, bank);
-      offer_clear[bank] := offer[bank] & !other_offer(others_asked, bank);
+      offer_clear[bank] := offer[bank];
     end;
     if offer[bank] then
       any_offer := true;
@@ -395,12 +396,12 @@ end;
 -- probe_enable allow, and the descriptor port takes the oldest descriptor whenever ready is
 -- high. Its entry is written in the next cycle.
 ruleset issue: boolean; ready: boolean; others: others_t; step: step_t; urgent: boolean;
-        asked: boolean; others_asked: others_t do
+        asked: boolean do
   rule "fairness clock edge"
     part = FAIRNESS & (!ready | queue_count > 0)
   ==>
   begin
-    fairness_clock(issue, ready, others, step, urgent, asked, others_asked);
+    fairness_clock(issue, ready, others, step, urgent, asked);
   end;
 end;
 
