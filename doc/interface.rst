@@ -400,7 +400,10 @@ back when it rises.
   port is busy in that cycle or, in B2 and B3, it is held for the lanes, so the
   order of slot numbers is otherwise
   free. In B3 the turn after every fourth descriptor also moves on by the two
-  low bits of the bank-order LFSR (section *Slot-bank order*). A bank with free
+  low bits of the bank-order LFSR, and once every bank has shown free slots for
+  16 cycles, a bank that a lane with four or more returns waiting reads in that
+  cycle is passed over when another is offered, up to the eighth descriptor
+  after its last take (section *Slot-bank order*). A bank with free
   slots is never passed over for more than 16 descriptors in a row, counted from
   its last take or the last urgent scanner read of it. An urgent read can meet
   the pointer at the same bank on every turn, so across such reads there is no
@@ -484,7 +487,9 @@ bank serves the first of these that asks for it:
      - generator read
      - the free list offers only a bank that has a free slot ready, is not
        written and not read by the urgent scanner in that cycle, and is not
-       held for the lanes (B2)
+       held for the lanes (B2); in B3, once every bank has shown free slots
+       for 16 cycles, the turn passes over a bank that a lane with four or
+       more returns waiting reads in that cycle if another is offered
    * - 4
      - lane reads
      - round robin, starting after the lane served last on that bank
@@ -573,11 +578,38 @@ banks has been presented in the last 272 cycles: a return waits behind at
 most 15 others, each read is granted within 16 cycles while holds are made,
 and a hold lasts one cycle after the last refusal, with 16 cycles to spare.
 
-With one slot bank full and three free, nothing is held, and lanes can still
-drop returns of live paths when more than about three quarters of the probes
-come back (design review R-18). Each of the three banks then needs about
-(2 + f) / 3 of its cycles, and holding banks there would break the rate of one
-probe a cycle that the specification gives for three banks.
+With three or four banks free, B2 holds nothing and the generator goes first on
+every bank that it reads or writes. A lane reads its returns in order, so a
+head that waits holds its whole queue, and a lane whose reads keep meeting the
+generator drains at well under one read a cycle. At one return a cycle on lanes
+drawn at random, returns that crowd one lane can then fill its 16 entries. This
+is an erratum of A0 to B2, pte-rect and C0.
+
+B3 leaves banks to the lanes that fall behind, once every bank has shown free
+slots for 16 cycles, the condition of the LFSR's step below. Each lane keeps in
+registers the bank of the slot read that it makes in the next cycle (the head
+of its queue, or a return that enters an empty queue) and whether four or more
+of its returns then wait for their reads, so the free list sees early in each
+cycle which banks such lanes read. Among the banks offered, the turn passes
+over those, and it takes one of them only when no other bank is offered. A bank
+is left to the lanes only until eight descriptors have gone to other banks
+since its last take, which keeps the bound of *Probe generation*: the model of
+the bank order finds at most 13 descriptors passing over a bank with free
+slots. The offer is B2's, so the generator takes a descriptor in every cycle in
+which a bank is offered, and keeps the rates of *Probe generation*. A read of
+such a lane then waits only for the generator's write, an urgent scanner read,
+another lane, or a generator read of a bank that was the only one offered or
+has been passed over eight times. Lanes with fewer returns waiting leave the
+order alone, so the bank of a take does not follow the banks of the returns one
+round trip earlier, and dead probes stay spread (figures below).
+
+With one bank full and three free, passing over a bank would break the
+three-bank rotation that keeps one probe a cycle, as a step would, and holding
+banks would break it too. There B3 takes the banks as B2 does, and lanes can
+still drop returns of live paths when more than about two thirds of the probes
+come back (design review R-18, figures below). With two banks free or
+one, B2's holds decide, so B2's bounds and rates in that state hold in B3 as
+they are.
 
 In A0 to B2 the bank order follows the path. With ``descriptor_ready`` high
 the generator writes a slot's entry four takes after it took the slot, and the
@@ -596,13 +628,12 @@ search registers for 16 cycles. The start of each group then moves by a
 pseudo-random one or two banks at full rate, so the probes of any set of dead
 paths spread over the four banks, and R-18's state is not reached from the
 network, which cannot see the slot. With a bank full there is no step, so the
-three-bank rotation of B2 keeps one take a cycle. The offer, the holds and the
-order of the table above are those of B2, so B3 keeps B2's rates and wait
-bounds. At a fixed pacing gap the bank of one path[1:0] class changes within
-7 groups, and an entropy index keeps one bank for at most 5 of its
-descriptors in a row. Stalls of
-``descriptor_ready`` timed to the pointer can hold a class on one bank for
-longer.
+three-bank rotation of B2 keeps one take a cycle. The offer and the holds are
+those of B2, so B3 keeps B2's rates and wait bounds. At a fixed pacing gap the
+bank of one path[1:0] class changes within 7 groups, and an entropy index keeps
+one bank for at most 5 of its descriptors in a row. Stalls of
+``descriptor_ready`` timed to the pointer, or banks left to lanes that fall
+behind, can hold a class on one bank for longer.
 
 The outcomes below were measured at 943 ps with PACING.gap 0 and every live
 probe returning unless a row says otherwise, from the failure on, each over
@@ -624,16 +655,16 @@ order, and B2 stands for them.
      - 40 to 90 cycles, 4
      - one bank full of dead probes (fullest 183 to 249), live returns
        dropped in some runs (up to 218), 1,000 probes per 1,000 cycles
-     - no drop, 1,000 per 1,000 cycles, fullest 84 to 88
+     - no drop, 1,000 per 1,000 cycles, fullest 78 to 87
    * - path[2:0] = 3, one plane of 8 (1,000 units)
      - 40 to 90 cycles, 4
      - two banks near full (fullest 232 to 250, R-16's state), no drop in
        B2, 882 to 979 per 1,000 cycles
-     - no drop, 971 to 991 per 1,000 cycles, fullest 153 to 158
+     - no drop, 976 to 999 per 1,000 cycles, fullest 150 to 158
    * - path[1:0] = 3, one plane of 4 (300 units)
      - 40 to 90 cycles, 4
      - no drop, 1,000 per 1,000 cycles, fullest 80
-     - no drop, 1,000 per 1,000 cycles, fullest 90 to 92
+     - no drop, 1,000 per 1,000 cycles, fullest 90 to 96
    * - path[1:0] = 3, one plane of 4 (300 units)
      - 184 cycles, 4 and 20
      - no drop, 974 and 983 per 1,000 cycles
@@ -641,11 +672,11 @@ order, and B2 stands for them.
    * - path[1:0] = 3 (1,000 units)
      - 40 to 90 cycles, 4
      - the pool fills, no drop, 722 to 724 per 1,000 cycles
-     - the pool fills, no drop, 725 to 731 per 1,000 cycles
+     - the pool fills, no drop, 723 to 731 per 1,000 cycles
    * - one destination (1,000 units)
      - 40 to 90 cycles, 4
      - no drop, 1,000 per 1,000 cycles, fullest 8
-     - the same
+     - no drop, 1,000 per 1,000 cycles, fullest 8 or 9
    * - a random quarter (300 units)
      - 40 to 90 cycles, 4
      - no drop, 1,000 per 1,000 cycles, fullest 93 to 102
@@ -653,7 +684,7 @@ order, and B2 stands for them.
    * - path[1:0] = 3 and 10% of the other returns lost (300 units)
      - 40 to 90 cycles, 4
      - no drop, 899 to 917 per 1,000 cycles
-     - no drop, 910 to 940 per 1,000 cycles
+     - no drop, 909 to 929 per 1,000 cycles
    * - path[1:0] = 3 and 10% of the other returns lost (300 units)
      - 396 cycles, 4 and 20
      - no drop, 855 to 874 and 815 to 823 per 1,000 cycles
@@ -670,12 +701,16 @@ In B3 no slot bank holds more than half of the dead probes sent within the
 last timeout while 128 or more of a set of paths are outstanding, and the
 testbench checks this for the planes above. A testbench that holds the returns
 of one slot bank, which a network cannot do, still brings that bank to full
-with the other three free. B3 drops returns there as B2 does. With TIMEOUT 300
-units, the other probes' round trips spread over 50 to 300 cycles and a run of
-four timeouts, B3 dropped 1 to 30 returns with 80% of the other probes coming
-back and 0 to 5 with 75%, and none in the runs with 74% and 70%: for these
-round trips it drops none up to 74% (B2 dropped 3 to 15, 0 to 4, 0 to 7 and 0
-to 8).
+with the other three free, where B3 takes the banks as B2 does and drops
+returns as B2 does. With TIMEOUT 300 units, the other probes' round trips
+spread over 50 to 300 cycles, each return on a lane drawn at random and a run
+of four timeouts, ten runs a share (``make plane-outcomes-b3`` and
+``plane-outcomes-b2``), B3 dropped 187 to 258 returns with 90% of the other
+probes coming back, 83 to 118 with 85%, 16 to 115 with 80%, 0 to 8 with 75%, 0
+to 5 with 70%, and none with 65% and 60%: for these round trips it drops none
+up to 65%. B2 dropped 187 to 224, 78 to 123, 8 to 53, 0 to 18 and 0 to 8, and
+none with 65% and 60%. With each return on its path's own lane, B3 dropped 0 to
+22 with 80% and none with 74% and 70%.
 
 The order leaves the other rules alone. The generator's write is never
 delayed and never meets its own read, because a written bank is never
@@ -1015,13 +1050,7 @@ Returns offered at up to one a cycle over the four lanes, spread over the slot
 banks and the record banks, are not dropped, in any order of arrival. Only a
 burst beyond the lossless one drops returns, and each drop is counted in
 ``returns_dropped``. Every figure of the table holds for every FILTER_PIPES
-from 2 to 4. A lane reads the slot entries of its returns in order, and on a
-slot bank the generator goes first, so returns that crowd one lane while its
-banks are busy count as a burst on that lane: at one return a cycle with round
-trips drawn from 1 to 400 cycles and each return on a lane drawn at random,
-B3 dropped up to 7 of about 37,000 returns in 3 of 10 runs, and up to 2 in 2
-of 10 with no health request at all (``make health-rate-b3-lanes`` and
-``health-rate-b3-lanes-quiet``), an open item.
+from 2 to 4.
 
 In B3 this holds while most health requests change nothing, as at the reset
 HEALTH values. Where most updates change the mask, as with every path lost
@@ -1030,7 +1059,10 @@ decides one request a cycle with nothing to spare (section *Health rules*),
 and a cluster of such updates can back up to the lanes. In A0 to B2, pte-rect
 and C0 the health unit takes a cycle for every request, so once good streaks
 reach the threshold, returns at one a cycle with spread round trips are
-dropped, more with FILTER_PIPES 2: an erratum of those grades.
+dropped, more with FILTER_PIPES 2: an erratum of those grades. Their lanes'
+slot reads also wait behind the generator, so returns that crowd one lane can
+be dropped even with no health request, a second erratum (section *Slot-bank
+order*).
 
 Power rules
 ===========
