@@ -797,3 +797,68 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - not run
      - not run
      - commit 1ad4cd7
+   * - b3-lanes-forms
+     - B3's lane mend in seven forms on copies of the RTL, each with ``test=health_rate`` on random
+       lanes (48 runs, the promising ones up to 288) and the held bank; the kept form (each lane's
+       registered next bank and a backlog of four, every bank free for 16 cycles, eight
+       descriptors at most) dropped nothing in 288 runs and passes the plane failure
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL only
+     - commits cbd5c14 to 333f5fe; runs/b3-lanes.rst
+   * - b3-lanes
+     - B3 laid out again by A0's flow from the mended RTL (``make b3``), through GDS
+     - +24.6 (sign-off)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 41,987 after synthesis, 49,917 placed
+     - commit 333f5fe; runs/b3-lanes.rst
+   * - health-rate-b3-lanes, health-rate-b2-lanes, health-rate-b3, plane-failure-b3,
+       plane-outcomes-b3, plane-outcomes-b2, lane-rate-fault, b3-list-pipes-1.8
+     - the probes on the kept form: 0 of 48 failed on random lanes, 30 of 48 on B2's RTL, 0 of 30
+       at ``FILTER_PIPES`` 4, 2 and 3, 10 of 10 passed, every dead-plane row without a drop and
+       the held bank none up to 65% back, both ``lane_rate`` runs failed on the copy without the
+       mend, 0 of 120 failed at ``FILTER_PIPES`` 2 and 3
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL only
+     - commit 333f5fe; runs/b3-lanes.rst
+   * - signoff-b3-record-1.8
+     - whole sign-off of B3 with ``--record`` on the development build: SIGNOFF PASS pte-b3, 29
+       passed, B3's row of ``runs/signoff.csv`` written; own checks passed
+     - +24.6
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 41,987 (sign-off's count)
+     - commit 333f5fe; runs/b3-lanes.rst
+   * - power-rules-b3-gates-1.8
+     - the power rules bench on B3's synthesized and final netlists of the kept layout, 36 runs
+       each (four-state start and two random flop starts): 0 failed on each
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 41,987 and 49,917
+     - development build of commit 333f5fe; runs/release-1.8.rst
+   * - release-b3-1.8
+     - B3's release run from a clean build in a fresh clone beside the lock: SIGNOFF PASS pte-b3,
+       30 passed; own checks passed (equivalence, scan shift, four-state, targets, abstract
+       against A0's); netlist, DEF and SPEF equal to the development build's
+     - +24.6
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 49,917
+     - commit e76a3f0; see runs/release-1.8.rst
