@@ -7,7 +7,8 @@ outline: A0 with a 980 ps core clock, B0 with 943 ps, B1, which is B0 with the l
 value (a loss_threshold of 0 turns the loss rule off), B2, which is B1 with lane reads ahead of
 the probe generator on a slot bank that they wait for (design review R-16), B3, which is B2 with
 a slot-bank order that does not follow the path (design review R-18), a health unit that keeps up
-with one update a cycle and one shift value per filter update, at 943 ps in A0's outline with
+with one update a cycle, one shift value per filter update and lane reads that keep up with one
+return a cycle on any lane, at 943 ps in A0's outline with
 A0's pins, and C0, which has B1's function at 869 ps (1.15 GHz) in A0's outline with A0's pins.
 The seventh, pte-rect, has B1's function and clocks in a rectangle of 207.36 x 151.47 um, for a
 slot with the scheduler against its east edge. Each
@@ -105,9 +106,10 @@ are B1's, so software and the chip's logic take it as B1.
        pool in every grade, and the rate then falls to that of good returns and timeouts. B3
        also keeps up with one filter update a cycle at the reset HEALTH values, where the
        earlier grades' health unit backs up into the lanes once good streaks reach the
-       threshold and drops returns, and each filter update uses one value of
-       FILTER.rtt_shift (specification, sections *Health rules*, *Throughput* and *Filter
-       arithmetic*). Registers, ports, reset values and every rule software sees are B2's; the
+       threshold and drops returns, its lanes keep up with one return a cycle on lanes drawn at
+       random, where the earlier grades' lanes wait behind the generator and can drop returns,
+       and each filter update uses one value of FILTER.rtt_shift (specification, sections
+       *Health rules*, *Slot-bank order*, *Throughput* and *Filter arithmetic*). Registers, ports, reset values and every rule software sees are B2's; the
        order in which slot numbers are given differs, and so do outcomes that B2 gets wrong
    * - C0
      - 869 ps
@@ -211,9 +213,9 @@ Which layout made them:
      - ``make views-b2`` on that layout; ``rebuilt`` passed in both runs
      - ``make views-check-b2``
    * - B3
-     - b3-layout (``make b3``, A0's flow on B3's patched RTL, commit d5ada39), built again for
-       release-b3-1.7 (commit 648640d)
-     - ``make views-b3`` on that layout; ``rebuilt`` passed in both runs
+     - b3-lanes (``make b3``, A0's flow on B3's patched RTL, commit 333f5fe), built again for
+       release-b3-1.8 (commit 333f5fe)
+     - ``make views-b3`` on that layout; ``rebuilt`` passed
      - ``make views-check-b3``, ``make lef-match LEF_MATCH_GRADE=b3``
    * - pte-rect
      - rect-1 (``make rect``, commit f745e97's scripts), built again for signoff-rect,
@@ -360,8 +362,8 @@ Open items
 A0, B0, B1, B2, pte-rect and C0 pass their release runs of release 1.6 and the project's own
 checks (``runs/release-1.6.rst``, one ``make signoff SIGNOFF_FLAGS=--release`` of commit
 1c0e578), and were not signed off again since. B3 was laid out again from its mended RTL and
-passes its own release run of release 1.7 (release-b3-1.7, commit 648640d, ``runs/release-1.7.rst``)
-and its own checks. What the views leave as estimates is said above.
+passes its own release run of release 1.8 (release-b3-1.8, ``runs/release-1.8.rst``) and its own
+checks. What the views leave as estimates is said above.
 Design review R-16 is fixed in B2 and B3 and stays an erratum of A0, B0, B1, pte-rect and C0:
 when the outstanding probes of dead paths fill two of the four slot banks, their receive lanes
 can wait behind the probe generator and drop returns of live paths, which are then charged as
@@ -369,13 +371,13 @@ losses, so the health unit can clear a live path. Design review R-18 is fixed in
 erratum of A0, B0, B1, B2, pte-rect and C0: their bank order follows the path's entropy index at
 full rate, so one dead plane of 16 fills one slot bank, and lanes can then drop returns of live
 paths. A chip whose fabric can lose a plane or spine takes B3. B3 still drops returns when a
-testbench holds the returns of one slot bank, which a network cannot do. The health unit of A0
+testbench holds the returns of one slot bank, which a network cannot do, with more than about
+two thirds of the other probes back (specification, *Slot-bank order*). The health unit of A0
 to B2, pte-rect and C0 takes a cycle for every request, so at one return a cycle with spread
 round trips their lanes drop returns of live paths once good streaks reach the restore
-threshold, and a filter update that meets a FILTER write can mix two values of ``rtt_shift``:
-both are errata of those grades, mended in B3. B3 can still drop a few returns when each comes
-back on a lane drawn at random, because a lane waits for its slot bank behind the generator
-(specification, *Throughput*). Only B3's sign-off times ``scan_enable``, and only B3's timing
+threshold, a filter update that meets a FILTER write can mix two values of ``rtt_shift``, and
+their lanes wait for slot banks behind the generator, so that returns that crowd one lane can be
+dropped at one return a cycle: all three are errata of those grades, mended in B3. Only B3's sign-off times ``scan_enable``, and only B3's timing
 models carry its arcs.
 The power rules of the specification (record banks enabled only for work that a user takes, and
 counter clock gates opened only when the counter changes) hold on every grade's netlists in the
