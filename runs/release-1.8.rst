@@ -115,3 +115,11 @@ of the same layout: 36 runs each (the twelve bench runs from the simulator's fou
 two random flop starts), 0 failed, POWER RULES PASS (323 s and 1,992 s with four at a time; the
 two ``lane_rate`` runs take most of the gate-level time).
 
+CI and models
+=============
+
+``.ci/run`` in a fresh clone of commit 0e0bf7b beside the lock, with an empty HOME and an empty
+build folder (run ci-1.8): 10 of 10 steps passed in 20 min 11 s. ``make model model-mutants`` on
+the development build: every model passes (the bank order's longest pass 13 descriptors, its
+cover reached) and each of the 13 broken variants fails with its own error, the new
+``lanes_always_first`` included.

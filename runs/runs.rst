@@ -862,3 +862,13 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - 0
      - 49,917
      - commit e76a3f0; see runs/release-1.8.rst
+   * - ci-1.8
+     - ``.ci/run`` in a fresh clone beside the lock with an empty HOME and an empty build folder:
+       10 of 10 steps passed in 20 min 11 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - commit 0e0bf7b
