@@ -168,11 +168,14 @@ end;
 -- meets the pointer at bank 0 on every turn, so no bound holds across urgent reads.
 --
 -- A lane may ask for any bank in any cycle. Bank 0 is left to the lanes while one asks for it
--- and fewer than LANE_PASSES descriptors have gone to other banks since its last take. Lanes
--- asking for banks 1 to 3 only narrow the choice among them, which the free offers of those
--- banks already cover. The design leaves banks only to lanes with four or more returns waiting
--- and only once every bank has shown free slots for 16 cycles; the checker may take both to hold
--- always, which only adds behaviour.
+-- and it has been passed over fewer than LANE_PASSES times since its last take, counting each
+-- descriptor taken from another bank and each cycle in which it was offered, left to the lanes
+-- and nothing was taken. Lanes asking for banks 1 to 3 only narrow the choice among them, which
+-- the free offers of those banks already cover. Until the banks have settled, the design offers
+-- no bank left to the lanes, and the generator waits when no other bank is offered; such a
+-- cycle without a take is already the checker's choice here. The design leaves banks only to
+-- lanes with four or more returns waiting; the checker may take any lane to ask, which only adds
+-- behaviour.
 procedure fairness_clock(issue: boolean; ready: boolean; others: others_t; step: step_t;
                          urgent: boolean; asked: boolean);
 var
@@ -234,6 +237,10 @@ begin
     if position = GROUP_LAST & chosen + 1 + step > BANK_COUNT & candidate = READY then
       cover "step passes a ready bank 0" true;
     end;
+  end;
+  if !take & offer[0] & !offer_clear[0] then
+    lane_passes := lane_passes + 1;
+    cover "bank 0 left to a lane in a cycle without a take" true;
   end;
   if take & passed = PASS_REACHED then
     cover "bank 0 passed over for the longest run" true;

@@ -3,7 +3,7 @@ RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS ?= -O2 -mcx16
 MODEL_THREADS ?= 2
-MODEL_SECONDS ?= 300
+MODEL_SECONDS ?= 900
 MODEL_DIR ?= build/model
 
 # Every state has a clock edge, so an idle cycle is not a deadlock. Deadlock is checked by

@@ -1,28 +1,77 @@
 --- a/rtl/slot_free_list.sv
 +++ b/rtl/slot_free_list.sv
-@@ -5,6 +5,7 @@
+@@ -5,7 +5,8 @@
  
    input  logic [3:0]      bank_busy,            // banks the generator may not read this cycle
    input  logic [3:0]      lane_hold,            // banks held for waiting lane reads this cycle
+-  output logic            hold_enable,          // at most two banks free now or in the last 16 cycles
 +  input  logic [3:0]      lane_asks,            // banks that a lane with four or more returns waiting reads
-   output logic            hold_enable,          // at most two banks free now or in the last 16 cycles
++  output logic            hold_enable,          // a bank without free slots now or in the last 16 cycles
    output logic            allocate_valid,
    output logic [9:0]      allocate_slot,
-@@ -111,20 +112,86 @@
+   input  logic            allocate_take,
+@@ -83,41 +84,106 @@
+     end
+   end
  
-   assign hold_enable = few_free_banks | (hold_count != 4'd0);
+-  // HOLDS FOR THE LANES
+-  // The slot table holds banks for waiting lane reads while at most two banks show free slots in
+-  // the group search, and for 16 cycles after. The search leaves out the candidates and sees a
+-  // free two cycles late, so a slot freed in a full bank can show a third bank free for a few
+-  // cycles, and the count keeps the holds through such a spell.
++  // SETTLING
++  // The banks have settled once every bank has shown free slots in the group search for 16
++  // cycles. The search leaves out the candidates and sees a free two cycles late, so a slot freed
++  // in a full bank shows that bank free for a few cycles until the generator takes it, and the
++  // count keeps the state through such a spell. It is loaded with 15 while a bank shows none and
++  // counts down to zero.
+   logic [3:0] bank_free;
+-  logic       few_free_banks;
+-  logic [3:0] hold_count;
++  logic [3:0] settle_count;
++  logic       settled;
  
+   always_comb begin
+     for (int bank = 0; bank < 4; bank++) begin
+       bank_free[bank] = |group_any[bank];
+     end
+-    few_free_banks = $countones(bank_free) <= 2;
+   end
+ 
+   always_ff @(posedge clk) begin
+     if (reset) begin
+-      hold_count <= 4'd0;
+-    end else if (few_free_banks) begin
+-      hold_count <= 4'd15;
+-    end else if (hold_count != 4'd0) begin
+-      hold_count <= hold_count - 4'd1;
++      settle_count <= 4'd0;
++    end else if (!(&bank_free)) begin
++      settle_count <= 4'd15;
++    end else if (settle_count != 4'd0) begin
++      settle_count <= settle_count - 4'd1;
+     end
+   end
+ 
+-  assign hold_enable = few_free_banks | (hold_count != 4'd0);
++  assign settled = (&bank_free) & (settle_count == 4'd0);
+ 
+-  // BANK ROTATION
+-  logic [1:0] next_bank;
+-  logic [3:0] offer;
+-  logic [1:0] chosen_bank;
++  // HOLDS FOR THE LANES
++  // Until the banks have settled, the slot table holds banks for waiting lane reads.
++  assign hold_enable = ~settled;
++
 +  // BANK ORDER
 +  // With ready high, the entry write of the take four places back falls on the bank whose turn it
 +  // is, so the rotation alone repeats every 16 takes and ties the bank to path[3:0]. At the last
 +  // take of each group of four the pointer also moves on by the LFSR's two low bits, which the
-+  // write cannot absorb. The step is made only after every bank has shown free slots for 16
-+  // cycles. With a bank full it would break the three-bank rotation that keeps one take a cycle,
-+  // and a slot freed in a full bank shows all four banks free for a few cycles. The count is
-+  // loaded with 15 while a bank shows none and counts down to zero.
++  // write cannot absorb. The step is made only once the banks have settled: with a bank full it
++  // would break the three-bank rotation.
 +  logic [1:0] group_count;                      // takes since the group began, equal to path[1:0]
 +  logic [6:0] bank_lfsr;
-+  logic [3:0] settle_count;
 +  logic       group_end;
 +  logic [1:0] bank_step;
 +
@@ -33,26 +82,35 @@
 +    if (reset) begin
 +      group_count <= 2'd0;
 +      bank_lfsr <= 7'd1;
-+      settle_count <= 4'd0;
 +    end else begin
 +      if (allocate_take) group_count <= group_count + 2'd1;
 +      if (group_end) bank_lfsr <= {bank_lfsr[0] ^ bank_lfsr[1], bank_lfsr[6:1]};
-+      if (!(&bank_free)) begin
-+        settle_count <= 4'd15;
-+      end else if (settle_count != 4'd0) begin
-+        settle_count <= settle_count - 4'd1;
-+      end
 +    end
 +  end
 +
 +  // BANKS LEFT TO THE LANES
-+  // Once every bank has shown free slots for 16 cycles, as for the step, the turn passes over a
-+  // bank that a lane with four or more returns waiting reads, if another bank is offered. With a
-+  // bank full that would break the three-bank rotation, as a step would. A bank is left to the
-+  // lanes only until eight descriptors have gone to other banks since its last take, which keeps
-+  // the bound on passing over a bank with free slots.
++  // A bank that a lane with four or more returns waiting reads is left to the lanes. Until the
++  // banks have settled, such a bank is not offered, and the generator waits when no other bank
++  // is offered. Once they have settled, the turn only passes over it while another bank is
++  // offered, so the generator keeps one take a cycle there. A bank is left to the lanes only until
++  // it has been passed over eight times since its last take: each descriptor taken from another
++  // bank counts, and so does each cycle in which it was offered and left to the lanes and no
++  // descriptor was taken. That keeps the bound on passing over a bank with free slots, and bounds
++  // the generator's wait for the lanes.
 +  logic [3:0][3:0] pass_count;
 +  logic [3:0]      lane_first;
++  logic [1:0]      next_bank;
++  logic [3:0]      offer_any;
++  logic [3:0]      offer_clear;
++  logic [3:0]      offer;
++  logic [1:0]      chosen_bank;
+ 
+   always_comb begin
+-    offer = candidate_valid & ~lane_hold & ~bank_busy;
++    for (int bank = 0; bank < 4; bank++) begin
++      lane_first[bank] = lane_asks[bank] & ~pass_count[bank][3];
++    end
++  end
 +
 +  always_ff @(posedge clk) begin
 +    for (int bank = 0; bank < 4; bank++) begin
@@ -64,40 +122,21 @@
 +        end else if (!pass_count[bank][3]) begin
 +          pass_count[bank] <= pass_count[bank] + 4'd1;
 +        end
++      end else if (offer_any[bank] && lane_first[bank]) begin
++        pass_count[bank] <= pass_count[bank] + 4'd1;
 +      end
 +    end
 +  end
 +
++  // BANK ROTATION
 +  always_comb begin
-+    for (int bank = 0; bank < 4; bank++) begin
-+      lane_first[bank] = lane_asks[bank] & ~pass_count[bank][3] & (settle_count == 4'd0);
-+    end
-+  end
-+
-   // BANK ROTATION
-   logic [1:0] next_bank;
-+  logic [3:0] offer_any;
-+  logic [3:0] offer_clear;
-   logic [3:0] offer;
-   logic [1:0] chosen_bank;
- 
-   always_comb begin
--    offer = candidate_valid & ~lane_hold & ~bank_busy;
 +    offer_any = candidate_valid & ~lane_hold & ~bank_busy;
 +    offer_clear = offer_any & ~lane_first;
-+    offer = (|offer_clear) ? offer_clear : offer_any;
++    offer = (settled && !(|offer_clear)) ? offer_any : offer_clear;
      chosen_bank = next_bank;
      for (int step = 3; step >= 0; step--) begin
        if (offer[2'(next_bank + 2'(step))]) chosen_bank = 2'(next_bank + 2'(step));
-     end
-   end
- 
--  assign allocate_valid = |offer;
-+  assign allocate_valid = |offer_any;
-   assign allocate_slot = {candidate_word[chosen_bank], chosen_bank};
- 
-   always_ff @(posedge clk) begin
-@@ -140,7 +207,7 @@
+@@ -140,7 +206,7 @@
          end
        end
        if (allocate_take) begin
@@ -106,6 +145,32 @@
        end
      end
    end
+@@ -269,6 +335,25 @@
+     end
+   end
+ 
++  // A bank with a free slot ready is offered within 22 cycles: at most five writes of earlier
++  // takes and two urgent scanner reads, each with the hold that can follow it, and eight cycles
++  // left to the lanes. The refill after a take adds the one cycle without a slot ready.
++  logic [3:0] bank_waits;
++
++  assign bank_waits = candidate_valid & {4{~allocate_valid}};
++
++  for (genvar bank = 0; bank < 4; bank++) begin : gen_offer_rules
++    offer_wait_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0)
++      !(bank_waits[bank] && $past(bank_waits[bank], 1) && $past(bank_waits[bank], 2) &&
++        $past(bank_waits[bank], 3) && $past(bank_waits[bank], 4) && $past(bank_waits[bank], 5) &&
++        $past(bank_waits[bank], 6) && $past(bank_waits[bank], 7) && $past(bank_waits[bank], 8) &&
++        $past(bank_waits[bank], 9) && $past(bank_waits[bank], 10) && $past(bank_waits[bank], 11) &&
++        $past(bank_waits[bank], 12) && $past(bank_waits[bank], 13) && $past(bank_waits[bank], 14) &&
++        $past(bank_waits[bank], 15) && $past(bank_waits[bank], 16) && $past(bank_waits[bank], 17) &&
++        $past(bank_waits[bank], 18) && $past(bank_waits[bank], 19) && $past(bank_waits[bank], 20) &&
++        $past(bank_waits[bank], 21) && $past(bank_waits[bank], 22)));
++  end
++
+   for (genvar entry = 0; entry < 5; entry++) begin : gen_pending_rules
+     slot_never_given_twice: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+       !(allocate_take && pending_valid[entry] && pending_slot[entry] == allocate_slot));
 --- a/rtl/health_unit.sv
 +++ b/rtl/health_unit.sv
 @@ -25,10 +25,24 @@
