@@ -60,11 +60,11 @@
     "plusargs": [
       "+test=workload",
       "+test=burst +then=ready_dips",
-      "+test=slot_races",
+      "+test=slot_races +then=pool_rate +rate_seed=1",
       "+test=health",
       "+test=same_bank",
       "+test=core_reset +then=axi_phase",
-      "+test=axi_reset",
+      "+test=axi_reset +then=pool_rate +rate_quiet=1 +rate_seed=2",
       "+test=both_resets +seed=3 +then=lane_rate +rate_seed=3",
       "+test=backpressure",
       "+test=random +seed=1 +then=lane_rate +rate_quiet=1 +rate_seed=34",
