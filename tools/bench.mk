@@ -8,7 +8,8 @@ STARTS ?= 1 2 3
 BENCH_TAG ?= $(basename $(notdir $(BENCH_DESIGN)))
 BENCH_PERIOD_OUT = $(BENCH_PROJECT)/build/bench-period/$(BENCH_TAG)-$(PERIOD_NS)
 
-.PHONY: bench-period rtt-saturates-fault lane-hold-fault bank-order-fault health-rate-fault lane-rate-fault
+.PHONY: bench-period rtt-saturates-fault lane-hold-fault bank-order-fault health-rate-fault lane-rate-fault \
+	pool-rate-fault
 
 # BENCH AT ANY PERIOD
 # Every run of BENCH_DESIGN's bench at PERIOD_NS from each of STARTS. It fails if any run does not
@@ -95,4 +96,28 @@ lane-rate-fault:
 	test $$(grep -c '^FAIL start 0 .*then=lane_rate' $(LANE_RATE_FAULT)/run/summary.txt) -eq 2
 	for log in $(LANE_RATE_FAULT)/run/start0/*then=lane_rate*.log; do \
 		grep -m 1 -o 'BENCH FAIL.*lane_rate: health_rate: [0-9]* returns of live paths dropped.*' "$$log" || exit 1; \
+	done
+
+# LANE READS WITH ROUND TRIPS NEAR THE POOL'S SIZE
+# B3's bench on a copy of B3's RTL whose free list leaves banks to the lanes only once the banks
+# have settled and holds banks only while at most two show free slots, as in release 1.8.
+# Both pool_rate runs must fail on it, each with returns of live paths dropped.
+POOL_RATE_FAULT = $(BENCH_PROJECT)/build/bench-period/pool-rate-fault
+
+pool-rate-fault:
+	$(MAKE) -C $(BENCH_PROJECT) --no-print-directory b3-source
+	rm -rf $(POOL_RATE_FAULT)
+	mkdir -p $(POOL_RATE_FAULT)
+	cp -r $(BENCH_PROJECT)/build/b3/source/rtl $(POOL_RATE_FAULT)/
+	sed -i -e 's/^\(      lane_first\[bank\] = lane_asks\[bank\] & ~pass_count\[bank\]\[3\]\);$$/\1 \& settled;/' \
+		-e 's/^  assign hold_enable = ~settled;$$/  assign hold_enable = $$countones(bank_free) <= 2;/' \
+		$(POOL_RATE_FAULT)/rtl/slot_free_list.sv
+	grep -q '^      lane_first\[bank\] = lane_asks\[bank\] & ~pass_count\[bank\]\[3\] & settled;$$' \
+		$(POOL_RATE_FAULT)/rtl/slot_free_list.sv
+	grep -q '^  assign hold_enable = $$countones(bank_free) <= 2;$$' $(POOL_RATE_FAULT)/rtl/slot_free_list.sv
+	! ( cd $(BENCH_PROJECT) && BENCH_DESIGN=designs/b3.json BENCH_RTL_DIR=$(POOL_RATE_FAULT)/rtl PERIOD_NS=0.943 STARTS=0 \
+		BENCH_RUNS='then=pool_rate' $(BENCH_TOOLS)/bench_period.sh $(POOL_RATE_FAULT)/run )
+	test $$(grep -c '^FAIL start 0 .*then=pool_rate' $(POOL_RATE_FAULT)/run/summary.txt) -eq 2
+	for log in $(POOL_RATE_FAULT)/run/start0/*then=pool_rate*.log; do \
+		grep -m 1 -o 'BENCH FAIL.*pool_rate: health_rate: [0-9]* returns of live paths dropped.*' "$$log" || exit 1; \
 	done
