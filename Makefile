@@ -260,6 +260,21 @@ health-rate-b2-lanes: $(B2_SOURCE_DIR)/patched $(B3_SOURCE_DIR)/patched
 	BENCH_RTL_DIR=build/b2/source/rtl HEALTH_RATE_RUNS="$(HEALTH_RATE_LANES)" HEALTH_RATE_SEEDS="$(HEALTH_RATE_LANE_SEEDS)" \
 		HEALTH_RATE_STARTS= tests/health_rate_probe.sh build/bench-period/health-rate-b2-lanes designs/b3.json
 
+# ROUND TRIPS UP TO THE TIMEOUT
+# A probe, not a check, and not part of CI: test=pool_rate on B3's RTL at FILTER_PIPES 4 and 2, over windows of
+# round trips (cycles, uniform) from 1 to 400 up to 4,000 to 10,000, each return on a lane drawn at random or on
+# its path's own lane, with the reset HEALTH values and with no health request, TIMEOUT 2,500 units (its reset
+# value) and 60,000 cycles of traffic, at two traffic seeds. It fails when any run fails.
+POOL_RATE_WINDOWS = 1:400 400:900 600:1000 700:1300 850:1100 950:1250 1000:1500 1500:2500 4000:10000
+.PHONY: pool-rate-b3
+pool-rate-b3: $(B3_SOURCE_DIR)/patched
+	runs=; for window in $(POOL_RATE_WINDOWS); do for lanes in 1 0; do for quiet in 0 1; do \
+		runs="$$runs+test=pool_rate +rate_round_trip_min=$${window%:*} +rate_round_trip_max=$${window#*:}"; \
+		runs="$$runs +rate_lane_random=$$lanes +rate_quiet=$$quiet +rate_timeout=2500 +rate_cycles=60000;"; \
+	done; done; done; \
+	HEALTH_RATE_RUNS="$${runs%;}" HEALTH_RATE_SEEDS="1 2" HEALTH_RATE_STARTS= \
+		tests/health_rate_probe.sh build/bench-period/pool-rate-b3 designs/b3.json
+
 # B1 SOURCE
 # B1 is B0 with the loss rule's off value. Its RTL and bench are the frozen ones with the patches
 # in eco/b1 applied to a copy, which is made again when a patch or a frozen file changes content.

@@ -385,10 +385,14 @@ and only while ``probe_enable`` is 1 and the core is ready. With
 exactly one every PACING.gap + 1 cycles, except that each entropy commit can
 delay one descriptor by a cycle. With PACING.gap = 0 and free slots in
 two banks only it offers at least 3 descriptors in every 5 cycles, and with one
-bank only at least 1 in every 3 cycles. In B2 and B3 these two rates hold while no
+bank only at least 1 in every 3 cycles. In B2 these two rates hold while no
 return for a slot in those banks has been presented in the last 272 cycles,
-and at least 1 descriptor in every 14 cycles holds there always (section
-*Slot-bank order*). Probing never stops while a slot is
+and at least 1 descriptor in every 14 cycles holds there always. In B3 the
+lanes go first from a cycle in which a slot bank shows no free slot until
+every bank has shown free slots for 16 cycles. There all three rates hold only
+while no return for a slot in the banks with free slots has been presented in
+the last 272 cycles, and at least 1 descriptor in every 24 cycles holds always
+(section *Slot-bank order*). Probing never stops while a slot is
 free. Descriptors held back by a low ``descriptor_ready`` may leave back to
 back when it rises.
 
@@ -400,10 +404,10 @@ back when it rises.
   port is busy in that cycle or, in B2 and B3, it is held for the lanes, so the
   order of slot numbers is otherwise
   free. In B3 the turn after every fourth descriptor also moves on by the two
-  low bits of the bank-order LFSR, and once every bank has shown free slots for
-  16 cycles, a bank that a lane with four or more returns waiting reads in that
-  cycle is passed over when another is offered, up to the eighth descriptor
-  after its last take (section *Slot-bank order*). A bank with free
+  low bits of the bank-order LFSR, and a bank that a lane with four or more
+  returns waiting reads in that cycle is left to the lanes until it has been
+  passed over eight times since its last take (section *Slot-bank order*). A
+  bank with free
   slots is never passed over for more than 16 descriptors in a row, counted from
   its last take or the last urgent scanner read of it. An urgent read can meet
   the pointer at the same bank on every turn, so across such reads there is no
@@ -487,9 +491,8 @@ bank serves the first of these that asks for it:
      - generator read
      - the free list offers only a bank that has a free slot ready, is not
        written and not read by the urgent scanner in that cycle, and is not
-       held for the lanes (B2); in B3, once every bank has shown free slots
-       for 16 cycles, the turn passes over a bank that a lane with four or
-       more returns waiting reads in that cycle if another is offered
+       held for the lanes (B2 and B3); in B3 a bank that a lane with four or
+       more returns waiting reads in that cycle is left to the lanes (below)
    * - 4
      - lane reads
      - round robin, starting after the lane served last on that bank
@@ -516,22 +519,27 @@ keeps one probe a cycle there as *Probe generation* states.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 40 20 20 20
 
    * - Longest wait for a bank
      - B2
+     - B3
      - A0 to C0
    * - generator write
+     - 0 cycles
      - 0 cycles
      - 0 cycles
    * - scanner read
      - 20 cycles
      - 20 cycles
+     - 20 cycles
    * - lane read, while holds are made
+     - 15 cycles
      - 15 cycles
      - no bound
    * - generator, a slot ready, while holds are made
      - 13 cycles
+     - 23 cycles
      - 7 cycles
 
 The bounds follow from these facts, which hold in every grade:
@@ -553,7 +561,11 @@ together with a read in the first cycle, and once to the urgent scanner, which
 gives 15. The generator, with one bank
 free, loses a cycle to the refill after its last take, and each of the five
 writes and the urgent scan can keep that bank from it for the cycle of the
-access and the held cycle after, which gives 13.
+access and the held cycle after, which gives 13. In B3 a bank left to the
+lanes can keep the generator from it for eight more cycles, and a wait that
+long can meet the urgent scanner twice, which gives 23. B3 makes holds in more
+states than B2 (below), and in every one of them leaving a bank to the lanes
+only takes generator reads away from it, so a lane read keeps B2's bound.
 
 In R-16's state (two banks free, the generator at full rate and nearly every
 probe coming back) the lanes do not overflow for want of a slot bank. While a
@@ -585,31 +597,49 @@ generator drains at well under one read a cycle. At one return a cycle on lanes
 drawn at random, returns that crowd one lane can then fill its 16 entries. This
 is an erratum of A0 to B2, pte-rect and C0.
 
-B3 leaves banks to the lanes that fall behind, once every bank has shown free
-slots for 16 cycles, the condition of the LFSR's step below. Each lane keeps in
-registers the bank of the slot read that it makes in the next cycle (the head
-of its queue, or a return that enters an empty queue) and whether four or more
-of its returns then wait for their reads, so the free list sees early in each
-cycle which banks such lanes read. Among the banks offered, the turn passes
-over those, and it takes one of them only when no other bank is offered. A bank
-is left to the lanes only until eight descriptors have gone to other banks
-since its last take, which keeps the bound of *Probe generation*: the model of
-the bank order finds at most 13 descriptors passing over a bank with free
-slots. The offer is B2's, so the generator takes a descriptor in every cycle in
-which a bank is offered, and keeps the rates of *Probe generation*. A read of
-such a lane then waits only for the generator's write, an urgent scanner read,
-another lane, or a generator read of a bank that was the only one offered or
-has been passed over eight times. Lanes with fewer returns waiting leave the
-order alone, so the bank of a take does not follow the banks of the returns one
-round trip earlier, and dead probes stay spread (figures below).
+B3 leaves banks to the lanes that fall behind. Each lane keeps in registers
+the bank of the slot read that it makes in the next cycle (the head of its
+queue, or a return that enters an empty queue) and whether four or more of its
+returns then wait for their reads, so the free list sees early in each cycle
+which banks such lanes read. Such a bank is left to the lanes until it has been
+passed over eight times since its last take: each descriptor taken from
+another bank counts once, and so does each cycle in which the bank was offered,
+left to the lanes, and no descriptor was taken. What the generator does with a
+bank left to the lanes depends on whether the banks have settled, that is,
+whether every bank has shown free slots in the search registers for the last
+16 cycles, the condition of the LFSR's step below:
 
-With one bank full and three free, passing over a bank would break the
-three-bank rotation that keeps one probe a cycle, as a step would, and holding
-banks would break it too. There B3 takes the banks as B2 does, and lanes can
-still drop returns of live paths when more than about two thirds of the probes
-come back (design review R-18, figures below). With two banks free or
-one, B2's holds decide, so B2's bounds and rates in that state hold in B3 as
-they are.
+- Until the banks have settled, B3 holds banks for the lanes as B2 does, and a
+  bank left to the lanes is not offered, so the generator waits when no other
+  bank is offered. This covers one bank full and three free, two free and one
+  free, and the 16 cycles after a bank was last seen full.
+- Once they have settled, nothing is held, and the turn passes over a bank
+  left to the lanes only while another bank is offered. The generator then
+  takes a descriptor in every cycle in which a bank is offered, so with four
+  banks free it keeps one a cycle.
+
+With a bank full the generator takes the other three in turn, and each of them
+serves the generator's read and write in two of every three cycles. Round
+trips near the pool's size keep one bank or another short of free slots for
+long spells, and the slots of such a bank come back seldom, so nearly all
+returns fall on the other three, up to a third of a return a cycle on each:
+the third cycle is taken too, and a lane whose head waits there fills its
+queue. So there the lanes go first and the generator gives way. A read of a
+lane with four or more returns waiting then waits only for the generator's
+write of an earlier take, an urgent scanner read, another lane, or a generator
+read of a bank that has been passed over eight times. The cost is in *Probe
+generation*: until the banks have settled, the rates there hold only while the
+lanes have nothing to read in the banks with free slots, and the floor is one
+descriptor in every 24 cycles instead of 14.
+
+The bound of *Probe generation* on passing over a bank holds: the model of the
+bank order lets lanes ask for any bank in any cycle and the banks settle or not
+in any cycle, and finds at most 13 descriptors passing over a bank with free
+slots. An assertion in the free list checks that a bank with a free slot ready
+is offered within 22 cycles, in every run of the testbench. Lanes with fewer
+returns waiting leave the order alone, so the bank of a take does not follow
+the banks of the returns one round trip earlier, and dead probes stay spread
+(figures below).
 
 In A0 to B2 the bank order follows the path. With ``descriptor_ready`` high
 the generator writes a slot's entry four takes after it took the slot, and the
@@ -627,9 +657,8 @@ the LFSR's two low bits as well, once every bank has shown free slots in the
 search registers for 16 cycles. The start of each group then moves by a
 pseudo-random one or two banks at full rate, so the probes of any set of dead
 paths spread over the four banks, and R-18's state is not reached from the
-network, which cannot see the slot. With a bank full there is no step, so the
-three-bank rotation of B2 keeps one take a cycle. The offer and the holds are
-those of B2, so B3 keeps B2's rates and wait bounds. At a fixed pacing gap the
+network, which cannot see the slot. With a bank full there is no step, since
+it would break the three-bank rotation. At a fixed pacing gap the
 bank of one path[1:0] class changes within 7 groups, and an entropy index keeps
 one bank for at most 5 of its descriptors in a row. Stalls of
 ``descriptor_ready`` timed to the pointer, or banks left to lanes that fall
@@ -1027,7 +1056,9 @@ Throughput
      - 1,000
      - ``descriptor_ready`` high, PACING.gap = 0 and free slots in three or
        four slot banks, except that each entropy commit can delay one
-       descriptor by a cycle
+       descriptor by a cycle; in B3, until every bank has shown free slots
+       for 16 cycles, only while no return for a slot in those banks came in
+       the last 272 cycles (section *Probe generation*)
    * - ``filtered_per_kcycle``
      - at least 999
      - one return per cycle offered over the four lanes, spread over the
