@@ -69,19 +69,19 @@ pte-b3,bench_filtered_per_kcycle,1000
 pte-b3,bench_plane_failure_probes_per_kcycle,1000
 pte-b3,bench_probes_per_kcycle,1000
 pte-b3,bench_r16_probes_per_kcycle,630
-pte-b3,cell_area_um2,8654.13
+pte-b3,cell_area_um2,8475.66
 pte-b3,core_area_um2,47593.8
 pte-b3,die_area_um2,48540.9
 pte-b3,excepted_endpoints,8
 pte-b3,exceptions,5
-pte-b3,hold_slack_ns,0.00628
+pte-b3,hold_slack_ns,0.008212
 pte-b3,max_delays_ns,10.943
 pte-b3,period_ns,0.943
-pte-b3,power_mw,120.008
-pte-b3,setup_slack_ns,0.024631
-pte-b3,synth_cells,41987
-pte-b3,timed_endpoints,69129
-pte-b3,wire_length_um,419350
+pte-b3,power_mw,119.734
+pte-b3,setup_slack_ns,0.032228
+pte-b3,synth_cells,41598
+pte-b3,timed_endpoints,69109
+pte-b3,wire_length_um,407844
 pte-c0,bench_cycles,100010
 pte-c0,bench_filtered_per_kcycle,1000
 pte-c0,bench_probes_per_kcycle,1000
