@@ -107,9 +107,13 @@ are B1's, so software and the chip's logic take it as B1.
        also keeps up with one filter update a cycle at the reset HEALTH values, where the
        earlier grades' health unit backs up into the lanes once good streaks reach the
        threshold and drops returns, its lanes keep up with one return a cycle on lanes drawn at
-       random, where the earlier grades' lanes wait behind the generator and can drop returns,
-       and each filter update uses one value of FILTER.rtt_shift (specification, sections
-       *Health rules*, *Slot-bank order*, *Throughput* and *Filter arithmetic*). Registers, ports, reset values and every rule software sees are B2's; the
+       random with round trips up to the timeout, where the earlier grades' lanes wait behind the
+       generator and can drop returns, and each filter update uses one value of FILTER.rtt_shift (specification, sections
+       *Health rules*, *Slot-bank order*, *Throughput* and *Filter arithmetic*). While a slot
+       bank is short of free slots, B3's generator gives way to lanes that fall behind, so its
+       rates there hold only while the lanes have nothing to read in its banks, with a floor of
+       one descriptor in 24 cycles (*Probe generation*). Registers, ports, reset values and every
+       other rule software sees are B2's; the
        order in which slot numbers are given differs, and so do outcomes that B2 gets wrong
    * - C0
      - 869 ps
@@ -213,8 +217,8 @@ Which layout made them:
      - ``make views-b2`` on that layout; ``rebuilt`` passed in both runs
      - ``make views-check-b2``
    * - B3
-     - b3-lanes (``make b3``, A0's flow on B3's patched RTL, commit 333f5fe), built again for
-       release-b3-1.8 (commit 333f5fe)
+     - b3-pool (``make b3``, A0's flow on B3's patched RTL, commit 2abec15), built again for
+       release-b3-1.9 (commit 596d051)
      - ``make views-b3`` on that layout; ``rebuilt`` passed
      - ``make views-check-b3``, ``make lef-match LEF_MATCH_GRADE=b3``
    * - pte-rect
@@ -362,7 +366,7 @@ Open items
 A0, B0, B1, B2, pte-rect and C0 pass their release runs of release 1.6 and the project's own
 checks (``runs/release-1.6.rst``, one ``make signoff SIGNOFF_FLAGS=--release`` of commit
 1c0e578), and were not signed off again since. B3 was laid out again from its mended RTL and
-passes its own release run of release 1.8 (release-b3-1.8, ``runs/release-1.8.rst``) and its own
+passes its own release run of release 1.9 (release-b3-1.9, ``runs/release-1.9.rst``) and its own
 checks. What the views leave as estimates is said above.
 Design review R-16 is fixed in B2 and B3 and stays an erratum of A0, B0, B1, pte-rect and C0:
 when the outstanding probes of dead paths fill two of the four slot banks, their receive lanes
@@ -370,9 +374,7 @@ can wait behind the probe generator and drop returns of live paths, which are th
 losses, so the health unit can clear a live path. Design review R-18 is fixed in B3 and stays an
 erratum of A0, B0, B1, B2, pte-rect and C0: their bank order follows the path's entropy index at
 full rate, so one dead plane of 16 fills one slot bank, and lanes can then drop returns of live
-paths. A chip whose fabric can lose a plane or spine takes B3. B3 still drops returns when a
-testbench holds the returns of one slot bank, which a network cannot do, with more than about
-two thirds of the other probes back (specification, *Slot-bank order*). The health unit of A0
+paths. A chip whose fabric can lose a plane or spine takes B3. The health unit of A0
 to B2, pte-rect and C0 takes a cycle for every request, so at one return a cycle with spread
 round trips their lanes drop returns of live paths once good streaks reach the restore
 threshold, a filter update that meets a FILTER write can mix two values of ``rtt_shift``, and

@@ -221,8 +221,8 @@ cells in the same runs:
      - 120.2
      - 106.5
      - 1.91% / 1.87%
-   * - B3 at 943 ps (release-b3-1.8)
-     - 120.0
+   * - B3 at 943 ps (release-b3-1.9)
+     - 119.7
      - 106.4
      - 1.91% / 1.87%
    * - pte-rect at 943 ps (release-rect-1.6)

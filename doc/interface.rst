@@ -689,7 +689,7 @@ order, and B2 stands for them.
      - 40 to 90 cycles, 4
      - two banks near full (fullest 232 to 250, R-16's state), no drop in
        B2, 882 to 979 per 1,000 cycles
-     - no drop, 976 to 999 per 1,000 cycles, fullest 150 to 158
+     - no drop, 987 to 996 per 1,000 cycles, fullest 150 to 158
    * - path[1:0] = 3, one plane of 4 (300 units)
      - 40 to 90 cycles, 4
      - no drop, 1,000 per 1,000 cycles, fullest 80
@@ -697,11 +697,11 @@ order, and B2 stands for them.
    * - path[1:0] = 3, one plane of 4 (300 units)
      - 184 cycles, 4 and 20
      - no drop, 974 and 983 per 1,000 cycles
-     - no drop, 1,000 and 999 per 1,000 cycles
+     - no drop, 1,000 and 994 per 1,000 cycles
    * - path[1:0] = 3 (1,000 units)
      - 40 to 90 cycles, 4
      - the pool fills, no drop, 722 to 724 per 1,000 cycles
-     - the pool fills, no drop, 723 to 731 per 1,000 cycles
+     - the pool fills, no drop, 726 to 730 per 1,000 cycles
    * - one destination (1,000 units)
      - 40 to 90 cycles, 4
      - no drop, 1,000 per 1,000 cycles, fullest 8
@@ -713,11 +713,11 @@ order, and B2 stands for them.
    * - path[1:0] = 3 and 10% of the other returns lost (300 units)
      - 40 to 90 cycles, 4
      - no drop, 899 to 917 per 1,000 cycles
-     - no drop, 909 to 929 per 1,000 cycles
+     - no drop, 912 to 929 per 1,000 cycles
    * - path[1:0] = 3 and 10% of the other returns lost (300 units)
      - 396 cycles, 4 and 20
      - no drop, 855 to 874 and 815 to 823 per 1,000 cycles
-     - no drop, 858 to 880 and 815 to 824 per 1,000 cycles
+     - no drop, 857 to 881 and 816 to 829 per 1,000 cycles
 
 The scanner may charge a dead probe up to 21,568 cycles after its timeout, so
 dead probes and live round trips together can fill the pool of 1,024 slots.
@@ -729,17 +729,16 @@ above below 1,000, and 635 per 1,000 cycles with a quarter dead at TIMEOUT
 In B3 no slot bank holds more than half of the dead probes sent within the
 last timeout while 128 or more of a set of paths are outstanding, and the
 testbench checks this for the planes above. A testbench that holds the returns
-of one slot bank, which a network cannot do, still brings that bank to full
-with the other three free, where B3 takes the banks as B2 does and drops
-returns as B2 does. With TIMEOUT 300 units, the other probes' round trips
+of one slot bank brings that bank to full with the other three free, the state
+that round trips near the pool's size reach from the network too, and there
+B3's lanes go first. With TIMEOUT 300 units, the other probes' round trips
 spread over 50 to 300 cycles, each return on a lane drawn at random and a run
 of four timeouts, ten runs a share (``make plane-outcomes-b3`` and
-``plane-outcomes-b2``), B3 dropped 187 to 258 returns with 90% of the other
-probes coming back, 83 to 118 with 85%, 16 to 115 with 80%, 0 to 8 with 75%, 0
-to 5 with 70%, and none with 65% and 60%: for these round trips it drops none
-up to 65%. B2 dropped 187 to 224, 78 to 123, 8 to 53, 0 to 18 and 0 to 8, and
-none with 65% and 60%. With each return on its path's own lane, B3 dropped 0 to
-22 with 80% and none with 74% and 70%.
+``plane-outcomes-b2``), B3 dropped no return with 60% to 90% of the other
+probes coming back, at 689 to 942 probes per 1,000 cycles. B2 dropped 187 to
+224 with 90%, 78 to 123 with 85%, 8 to 53 with 80%, 0 to 18 with 75% and 0 to
+8 with 70%, and none with 65% and 60%. With each return on its path's own
+lane, B3 dropped none with 90%, 80%, 74% and 70%.
 
 The order leaves the other rules alone. The generator's write is never
 delayed and never meets its own read, because a written bank is never

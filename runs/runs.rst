@@ -872,3 +872,67 @@ tree. All SRAM paths rest on typical-only macro views with the 10% derate, so th
      - not run
      - not run
      - commit 0e0bf7b
+   * - b3-pool-forms
+     - B3's lanes-first mend in nine forms on copies of release 1.8's RTL, each with the pool's
+       traffic (round trips of 700 to 1,300 cycles, random lanes, 32 runs); release 1.8 dropped
+       in 21 of 32, the kept form (lanes first and holds until the banks have settled, waits
+       counted as passes) in 0 of 256
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL only
+     - commit 2abec15; runs/b3-pool.rst
+   * - b3-pool
+     - B3 laid out again by A0's flow from the mended RTL (``make b3``), through GDS; a partial
+       sign-off passed
+     - +32.2 (sign-off)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 41,598 after synthesis, 49,321 placed
+     - commit 2abec15; runs/b3-pool.rst
+   * - pool-rate-b3, pool-rate-fault, lane-rate-fault, health-rate-b3-lanes, health-rate-b3,
+       plane-failure-b3, plane-outcomes-b3, plane-outcomes-b2, held-own-10 to held-own-30
+     - the probes on the mended RTL: 0 of 144 failed over nine round-trip windows, both fault
+       copies failed as they must, 0 of 48, 0 of 30, 10 of 10 passed, every dead-plane row and
+       held-bank share without a drop, B2 as before
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL only
+     - commit 596d051; runs/b3-pool.rst
+   * - signoff-b3-record-1.9
+     - whole sign-off of B3 with ``--record`` on the development build: SIGNOFF PASS pte-b3, 29
+       passed, B3's row of ``runs/signoff.csv`` written; own checks passed
+     - +32.2
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 41,598 (sign-off's count)
+     - commit 2c8df8d; runs/b3-pool.rst
+   * - power-rules-b3-gates-1.9
+     - the power rules bench on B3's synthesized and final netlists, 36 runs each: 0 failed on
+       each
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 41,598 and 49,321
+     - development build of commit 596d051; runs/release-1.9.rst
+   * - release-b3-1.9
+     - B3's release run from a clean build in a fresh clone beside the lock: SIGNOFF PASS pte-b3,
+       30 passed; own checks passed; netlists, DEF and SPEF equal to the development build's
+     - +32.2
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 49,321
+     - commit 596d051; see runs/release-1.9.rst
