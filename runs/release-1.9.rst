@@ -114,7 +114,7 @@ two ``pool_rate`` and two ``lane_rate`` runs take most of the gate-level time).
 CI and models
 =============
 
-CI_RESULT
+``.ci/run`` in a fresh clone of commit 9a10d98 beside the lock, with an empty HOME and an empty build folder (run ci-1.9): 10 of 10 steps passed in 17 min 50 s.
 
 ``make model model-mutants`` on the development build: every model passes (the bank order's
 longest pass 13 descriptors, its cover reached) and each of the 13 broken variants fails with
